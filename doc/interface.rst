@@ -1,0 +1,223 @@
+Interface
+=========
+
+This document gives what is seen at the pins and in the registers of pktbuf, fully enough to verify the chip from. Numbers that a test needs are given here once. The plan and its derivations are in the specification (`pktbuf specification`).
+
+Pins
+----
+
+All signal pins pass through the kit's I/O pad cells. Port p of the switch uses bits 2p+1:2p of the dibit buses and bit p of the other RMII buses.
+
+============== ====== ===== ===================================================================
+pin            dir    width function
+============== ====== ===== ===================================================================
+clk            in     1     core clock, 117.5 MHz (scan clock in test mode)
+ref_clk        in     1     RMII reference clock, 50 MHz, shared by the eight ports
+tck            in     1     JTAG clock, up to 25 MHz
+rst_n          in     1     chip reset, active low, asynchronous
+trst_n         in     1     JTAG reset, active low, asynchronous
+tms, tdi       in     1     JTAG mode select and data in
+tdo            out    1     JTAG data out, high impedance outside Shift-IR and Shift-DR
+rmii_rxd       in     16    receive dibits
+rmii_crs_dv    in     8     carrier sense and data valid
+rmii_rx_er     in     8     receive error
+rmii_txd       out    16    transmit dibits (16 mA pads)
+rmii_tx_en     out    8     transmit enable (16 mA pads)
+spi_sck        in     1     register interface clock, up to 10 MHz
+spi_cs_n       in     1     register interface select, active low
+spi_mosi       in     1     register interface data in
+spi_miso       out    1     register interface data out, high impedance while spi_cs_n is high
+mdc            out    1     MDIO clock to the PHYs
+mdio           inout  1     MDIO data
+scan_en        in     1     scan shift enable, acts only in test mode
+============== ====== ===== ===================================================================
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+RMII inputs are sampled on the rising edge of ref_clk. They must be stable from 10 ns after one rising edge (input delay) until 2 ns after the next (hold). RMII outputs change after the rising edge of ref_clk and are valid at most 12 ns after it at the pad, with 10 pF of board load. SPI and MDIO inputs are asynchronous to every clock and are sampled through two-flop synchronizers. JTAG inputs are sampled on the rising edge of tck, and tdo changes on its falling edge.
+
+Clocks and resets
+-----------------
+
+The three clocks are mutually asynchronous. Every input clock must run whenever its domain is expected to act.
+
+=============== ===================================== ======================== ===============================================
+reset           clears                                minimum length           after it ends
+=============== ===================================== ======================== ===============================================
+rst_n           core and REF_CLK domains              8 ref_clk cycles, 160 ns the core builds its lists and clears the address table, then sets STATUS.READY within 600 clk cycles
+trst_n          TAP alone                             2 tck cycles             IDCODE is the current instruction, test mode and MBIST_RUN are off
+port reset p    port p's MAC (both sides), its        32 clk cycles, started   port p receives and sends again, from the next frame start
+                receive and transmit state            by PORT_RESET
+=============== ===================================== ======================== ===============================================
+
+A reset of one domain alone behaves as follows.
+
+* rst_n clears all switch state, the registers included. The TAP keeps its state. If MBIST_RUN is still set when rst_n ends, a new march starts.
+* trst_n clears the TAP. A march in progress is aborted, and the switch must then be reset by rst_n before traffic.
+* A port reset drops the frame that port p is receiving and returns its cells. The copy that port p is sending is cut off at the pin and released as if it had been sent, so the frame's cells are freed when its last copy is done. Frames queued for port p stay queued and are sent after the reset, each from its start. Other ports are not disturbed. The transmitter starts a frame only from its first word, so no fragment leaves the port after the reset.
+
+While any part of a port is in reset, no word passes between its REF_CLK side and the core. A frame that begins at the pins before STATUS.READY is set, or while a memory test runs, is discarded whole. An SPI transaction may start in the first clk cycle after rst_n is released. A TAP operation may start on the first tck edge after trst_n is released.
+
+Frames
+------
+
+Receive
+~~~~~~~
+
+The MAC takes one dibit per rising edge of ref_clk, rxd[0] first, and looks for the preamble (dibits 01) and the SFD (0xD5). A frame's bytes, least significant bit first, run from the destination address through the FCS. The frame ends when CRS_DV has been low on two consecutive dibits that start on a nibble boundary. CRS_DV toggling at the end of carrier (low on the first dibit of a nibble, high on the second) keeps the frame going, and those dibits are data. The two low dibits are not data.
+
+A frame is errored, counted in RX_ERR and dropped when:
+
+* its FCS is wrong, or it ends with a partial byte,
+* RX_ER is high on one of its dibits, or
+* its length, from the destination address through the FCS, is below 64 or above 1522 bytes.
+
+A frame that reaches byte 1523 is ended at that byte as errored, and the MAC then ignores the line until CRS_DV has been low on two dibits. A port whose CRS_DV sticks high therefore loses only its own frames.
+
+After a reset the MAC waits for CRS_DV to be low on two dibits before it looks for a preamble.
+
+Forwarding
+~~~~~~~~~~
+
+The destination address is bytes 0 to 5 and the source address bytes 6 to 11, byte 0 being the most significant byte of the address. A frame is tagged when bytes 12 and 13 are 0x81 and 0x00, and its priority code point (PCP) is then bits 7:5 of byte 14. An untagged frame takes its port's default PCP (PORT_CFG). The frame's class is PCP_MAP[PCP]. A class at or above NUM_CLASSES is read as NUM_CLASSES-1.
+
+The destination set is found from the destination address:
+
+* a group address (bit 0 of byte 0 set), broadcast included, goes to every port,
+* a unicast address found in the address table goes to the port stored with it,
+* a unicast address not found goes to every port.
+
+The ingress port is then removed from the set. A frame whose set is empty is dropped and counted in RX_DROP. Every other good frame is stored once and queued to each port of its set, subject to admission (below). Frames keep their order from one ingress port to one egress port within one class.
+
+A stored frame is sent unchanged from its destination address up to its data, followed by a freshly computed FCS.
+
+Buffer and admission
+~~~~~~~~~~~~~~~~~~~~
+
+The buffer holds 512 cells of 64 bytes, so a frame of n bytes takes ceil(n/64) cells. FREE_CELLS is 512 whenever no frame is stored. A frame that finds no free cell while it is received is dropped whole and counted in RX_DROP. Its cells return.
+
+Each (egress port, class) pair has one queue. A copy of a frame for port p is refused when port p's queues already hold PORT_LIMIT entries in all, or when no queue entry is free. A refused copy counts in QDROP[p][class]. A frame none of whose copies is admitted counts in RX_DROP, and a frame with at least one admitted copy counts in RX_OK. There are 512 - 8 x NUM_CLASSES queue entries for copies (FREE_ENTRIES when idle).
+
+Egress scheduling
+~~~~~~~~~~~~~~~~~
+
+When port p has no frame to send, it picks a class:
+
+* the highest non-empty class whose bit is set in PORT_CFG[p].STRICT, if any;
+* otherwise weighted round robin over the non-empty classes that are not strict. Each class has a credit. When no such class has credit left, every class's credit is reloaded to its weight from WRR_WEIGHT[p] (a weight of 0 counts as 1). The pick is the first such class with credit, scanning upward and cyclically from a pointer. The pick costs one credit. The pointer stays on the picked class while it has credit left, and moves to the next class otherwise.
+
+Reset and a port reset clear the credits and set the pointer to class 0. The oldest frame of the picked queue is sent.
+
+Transmit
+~~~~~~~~
+
+The MAC sends seven bytes of 0x55, the SFD 0xD5, the frame and its new FCS with TX_EN high, then keeps TX_EN low for at least 96 bit times (48 ref_clk cycles). Frames leave back to back with that gap when the port's queues are not empty, so an oversubscribed port runs at 100% of its line rate.
+
+Latency
+~~~~~~~
+
+On an idle destination port, with no other frame contending, a frame's first word enters the transmit path at most 36 clk cycles after its last word was written into the buffer, at every destination of a broadcast. At the pins this gives the following bound, which a test can measure. From the rising edge of ref_clk that samples the second low CRS_DV dibit ending a frame, to the rising edge of ref_clk at which TX_EN rises on a destination port that was idle, at most 640 ns pass. The bound is made of 36 clk cycles in the core, at most 3 ref_clk and 20 clk cycles on the receive side (the MAC, the crossing into the core and the wait for the port's receive slot), and at most 4 ref_clk cycles and 1 clk cycle on the transmit side (see the specification, Latency), 625 ns in all, rounded up.
+
+Registers
+---------
+
+SPI transactions
+~~~~~~~~~~~~~~~~
+
+The register interface is an SPI slave in mode 0: SCK idles low, MOSI is sampled on the rising edge and MISO changes after the falling edge, most significant bit first, at up to 10 MHz. A transaction is framed by spi_cs_n low:
+
+========== ======================================================
+bits       content
+========== ======================================================
+1 to 8     command: 0x02 write, 0x03 read, any other value ignores the transaction
+9 to 24    word address A[15:0]
+25 to 56   data D[31:0]
+========== ======================================================
+
+A write takes effect after bit 56 if spi_cs_n is still low then. A shorter transaction writes nothing. A read samples the register after bit 24. MISO carries D[31] from the falling edge after bit 24 on, and one bit per falling edge after that. MISO changes at most 4 clk cycles (34 ns) after the falling edge of SCK. MISO is driven while spi_cs_n is low (0 outside the data of a read) and is high impedance while spi_cs_n is high. spi_cs_n must stay high for at least 100 ns between transactions, and must fall at least 50 ns before the first rising edge of SCK.
+
+Register map
+~~~~~~~~~~~~
+
+Registers are 32 bits wide. Unmapped addresses read 0 and ignore writes, and reserved bits read 0. A counter that counts in the same cycle as it is read returns the value from before the event. Counters are 16 bits wide and wrap.
+
+============== ================ ======== ================================================================================
+address        name             access   fields
+============== ================ ======== ================================================================================
+0x0000         ID               RO       0x504B0100
+0x0001         STATUS           RO       [0] READY, [1] BIST_ACTIVE, [2] FDB_BUSY, [3] MDIO_BUSY
+0x0002         PORT_RESET       W1S      write 1 to bit p to start a reset of port p; bit p reads 1 while it lasts
+0x0003         AGE_PERIOD       RW       [23:0] aging tick in units of 1024 clk cycles, 0 turns aging off; reset 8606400
+0x0004         PORT_LIMIT       RW       [8:0] most queue entries one egress port may hold over all classes; reset 48
+0x0005         PCP_MAP          RW       [3k+2:3k] class of PCP k; reset floor(k x NUM_CLASSES / 8)
+0x0006         FREE_CELLS       RO       [9:0] cells that no frame holds
+0x0007         FREE_ENTRIES     RO       [9:0] queue entries free for copies
+0x0008         FDB_MAC_LO       RW       [31:0] address bits 31:0 for a table command, or of the entry read
+0x0009         FDB_MAC_HI       RW       [15:0] address bits 47:32, [18:16] port; after a read command also [24] valid, [25] static, [27:26] age (read only)
+0x000A         FDB_CMD          RW       write: [1:0] op (1 add static, 2 delete, 3 read), [4] way, [24:16] index for a read; read: [8] busy, [10:9] status of the last command (0 done, 1 table full or address not found, 2 refused before READY)
+0x000B         MDIO_CMD         RW       write starts a transaction: [15:0] data, [20:16] register, [25:21] PHY address, [26] 1 write, 0 read; read: [15:0] data of the last read, [31] busy; a write while busy is ignored
+0x000C         MBIST_STATUS     RO       [12:0] fail per memory, [13] done, [14] busy
+0x0010 + p     PORT_CFG[p]      RW       [2:0] default PCP of untagged frames (reset 0), [15:8] STRICT class mask (reset: only class NUM_CLASSES-1)
+0x0018 + p     WRR_WEIGHT[p]    RW       [4c+3:4c] weight of class c (reset c+1); fields of classes at or above NUM_CLASSES read 0
+0x0020 + 4p    RX_OK[p]         RO       frames of port p queued to at least one port
+0x0021 + 4p    RX_ERR[p]        RO       errored frames of port p (FCS, RX_ER, length)
+0x0022 + 4p    RX_DROP[p]       RO       good frames of port p dropped (no cell, not ready, no destination, every copy refused)
+0x0023 + 4p    TX_OK[p]         RO       frames sent by port p
+0x0040 + 8p+c  QDROP[p][c]      RO       copies for egress port p, class c, refused by admission (c < NUM_CLASSES)
+============== ================ ======== ================================================================================
+
+NUM_CLASSES is fixed in the chip at synthesis (see the specification). Its value is given by the number of classes whose WRR_WEIGHT fields read back non-zero after reset.
+
+Address table
+~~~~~~~~~~~~~
+
+The table has two ways of 512 entries. An entry holds valid, static, a two-bit age, a three-bit port and the 48-bit address A. Way 0 is indexed by
+
+    h0 = A[8:0] ^ A[17:9] ^ A[26:18] ^ A[35:27] ^ A[44:36] ^ {6'b0, A[47:45]}
+
+and way 1 by
+
+    h1 = A[47:39] ^ A[38:30] ^ A[29:21] ^ A[20:12] ^ A[11:3] ^ {A[2:0], 6'b0}
+
+where A[47:40] is byte 0 of the address as it appears on the wire.
+
+* A lookup reads both ways and hits on a valid entry with the same address, way 0 first.
+* The source address of a good frame (FCS good, no RX_ER, legal length, stored whole) with a unicast source address is learned at the frame's end: a matching entry gets the new port and age 0, unless it is static; otherwise the address goes into an invalid way, way 0 first; otherwise it is not learned. An errored or truncated frame leaves the table unchanged.
+* When AGE_PERIOD is not 0, a tick every AGE_PERIOD x 1024 clk cycles starts a sweep of every entry. A valid non-static entry of age 3 is invalidated, and any other valid non-static entry ages by one. An address that is not seen is therefore removed 3 to 4 ticks after it was last learned.
+* Table commands: add static (the address and port in FDB_MAC_LO and FDB_MAC_HI; a matching entry becomes static with that port, or the address takes an invalid way, else status 1), delete (a matching entry is invalidated, static or not; status 1 if none), read (way and index; the entry appears in FDB_MAC_LO and FDB_MAC_HI). FDB_CMD.busy is set until the command is done. Commands before READY are refused with status 2.
+
+Lookups, learns, commands and the aging sweep are served by one arbiter in that priority order. A learn and a lookup of one address see the table in that order.
+
+MDIO master
+~~~~~~~~~~~
+
+Transactions are IEEE 802.3 clause 22 frames: 32 bits of preamble (ones), start 01, opcode 01 (write) or 10 (read), PHY address, register address, turnaround, and 16 data bits, most significant bit first. MDC runs at the clk frequency divided by 48 (2.45 MHz) during a transaction and is low otherwise. The master changes MDIO in the middle of MDC's low phase. In a read it releases MDIO from the turnaround on and samples the PHY's data on the rising edge of MDC.
+
+Test access
+-----------
+
+JTAG TAP
+~~~~~~~~
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register. Capture-IR loads 0001. There is no boundary-scan register.
+
+=========== ============== =====================================================================
+code        instruction    data register
+=========== ============== =====================================================================
+0001        IDCODE         32 bits, 0x1B0A5001 (current after a TAP reset)
+0010        SCAN           bypass; sets test mode while it is the current instruction
+0011        MBIST_RUN      1 bit; Update-DR sets or clears the run request, Capture-DR reads it
+0100        MBIST_STATUS   16 bits captured: [12:0] fail per memory, [13] done, [14] busy, [15] 0
+1111        BYPASS         1 bit (every other code also selects it)
+=========== ============== =====================================================================
+
+Memory test
+~~~~~~~~~~~
+
+Setting MBIST_RUN starts March C- (10 operations a word: w0 up; r0, w1 up; r1, w0 up; r0, w1 down; r1, w0 down; r0 up) on all 13 memories at once at the clk rate, port A of each two-port memory first and then port B. A full test takes about 10,300 clk cycles. When it ends, done is set and stays until MBIST_RUN is cleared. The fail bits are sticky and are cleared when a test starts. Bit order: 0 to 7 the buffer banks 0 to 7, 8 and 9 the address table ways 0 and 1, 10 the cell links, 11 the queue entries, 12 the descriptors. Clearing MBIST_RUN, or a TAP reset, aborts the test and leaves done at 0. The switch accepts no frame while the test runs, and must be reset by rst_n after it before traffic.
+
+Scan
+~~~~
+
+Under the SCAN instruction the chip is in test mode. The scan enable is the scan_en pin and test mode together, so the pin has no effect otherwise. Every internal reset then follows rst_n directly, and all scanned flops run on clk, which the tester drives at up to 25 MHz. There are eight chains: chain k enters on rmii_rxd[2k] and leaves on rmii_txd[2k]. The TAP is not scanned.
