@@ -97,7 +97,7 @@ Buffer and admission
 
 The buffer holds 512 cells of 64 bytes, so a frame of n bytes takes ceil(n/64) cells. FREE_CELLS is 512 whenever no frame is stored. A frame that finds no free cell while it is received is dropped whole and counted in RX_DROP. Its cells return.
 
-Each (egress port, class) pair has one queue. A copy of a frame for port p is refused when port p's queues already hold PORT_LIMIT entries in all, or when no queue entry is free. A refused copy counts in QDROP[p][class]. A frame none of whose copies is admitted counts in RX_DROP, and a frame with at least one admitted copy counts in RX_OK. There are 512 - 8 x NUM_CLASSES queue entries for copies (FREE_ENTRIES when idle).
+Each (egress port, class) pair has one queue. A copy of a frame for port p is refused when port p's queues already hold PORT_LIMIT entries in all, or when no queue entry is free. A refused copy counts in QDROP[p][class]. Copies are admitted in ascending port order. A frame none of whose copies is admitted counts in RX_DROP, and a frame with at least one admitted copy counts in RX_OK. An errored frame counts in RX_ERR alone, whatever else happens to it, also before READY. A good frame that is discarded before READY, during a memory test or for want of a cell counts in RX_DROP and is not learned. A good frame dropped for an empty destination set or refused copies is still learned. A queue entry is freed when its frame is picked for sending, so PORT_LIMIT and FREE_ENTRIES do not count the copy being sent. There are 512 - 8 x NUM_CLASSES queue entries for copies (FREE_ENTRIES when idle).
 
 Egress scheduling
 ~~~~~~~~~~~~~~~~~
@@ -107,7 +107,7 @@ When port p has no frame to send, it picks a class:
 * the highest non-empty class whose bit is set in PORT_CFG[p].STRICT, if any;
 * otherwise weighted round robin over the non-empty classes that are not strict. Each class has a credit. When no such class has credit left, every class's credit is reloaded to its weight from WRR_WEIGHT[p] (a weight of 0 counts as 1). The pick is the first such class with credit, scanning upward and cyclically from a pointer. The pick costs one credit. The pointer stays on the picked class while it has credit left, and moves to the next class otherwise.
 
-Reset and a port reset clear the credits and set the pointer to class 0. The oldest frame of the picked queue is sent.
+A reload sets the credit of every class, strict and empty ones included. STRICT bits and PCP_MAP fields of classes at or above NUM_CLASSES read back as written, have no effect and are clamped where used. Reset and a port reset clear the credits and set the pointer to class 0. The oldest frame of the picked queue is sent. A copy cut off by a port reset is not counted in TX_OK.
 
 Transmit
 ~~~~~~~~
@@ -178,16 +178,16 @@ The table has two ways of 512 entries. An entry holds valid, static, a two-bit a
 
 and way 1 by
 
-    h1 = A[47:39] ^ A[38:30] ^ A[29:21] ^ A[20:12] ^ A[11:3] ^ {A[2:0], 6'b0}
+    h1 = S0 ^ rotl(S1, 1) ^ rotl(S2, 2) ^ rotl(S3, 3) ^ rotl(S4, 4) ^ rotl(S5, 5)
 
-where A[47:40] is byte 0 of the address as it appears on the wire.
+where S0 = A[8:0], S1 = A[17:9], S2 = A[26:18], S3 = A[35:27], S4 = A[44:36], S5 = {6'b0, A[47:45]}, rotl(x, k) rotates the 9-bit value x left by k places, and A[47:40] is byte 0 of the address as it appears on the wire. Two address bits that meet in one bit of h0 come from different slices, so they meet in different bits of h1, and the ways are indexed independently.
 
 * A lookup reads both ways and hits on a valid entry with the same address, way 0 first.
 * The source address of a good frame (FCS good, no RX_ER, legal length, stored whole) with a unicast source address is learned at the frame's end: a matching entry gets the new port and age 0, unless it is static; otherwise the address goes into an invalid way, way 0 first; otherwise it is not learned. An errored or truncated frame leaves the table unchanged.
 * When AGE_PERIOD is not 0, a tick every AGE_PERIOD x 1024 clk cycles starts a sweep of every entry. A valid non-static entry of age 3 is invalidated, and any other valid non-static entry ages by one. An address that is not seen is therefore removed 3 to 4 ticks after it was last learned.
 * Table commands: add static (the address and port in FDB_MAC_LO and FDB_MAC_HI; a matching entry becomes static with that port, or the address takes an invalid way, else status 1), delete (a matching entry is invalidated, static or not; status 1 if none), read (way and index; the entry appears in FDB_MAC_LO and FDB_MAC_HI). FDB_CMD.busy is set until the command is done. Commands before READY are refused with status 2.
 
-Lookups, learns, commands and the aging sweep are served by one arbiter in that priority order. A learn and a lookup of one address see the table in that order.
+Lookups, learns, commands and the aging sweep are served by one arbiter in that priority order. When a lookup and a learn of one address are requested in the same cycle, the lookup sees the table as it was before the learn. A frame's own lookup, made at its first word, always comes before its own learn at its end. Writing AGE_PERIOD restarts the count to the next tick. An add static command on an existing entry also sets its age to 0. A deleted or aged-out entry keeps its other fields, with valid cleared, as a table read shows.
 
 MDIO master
 ~~~~~~~~~~~
