@@ -117,7 +117,7 @@ The MAC sends seven bytes of 0x55, the SFD 0xD5, the frame and its new FCS with 
 Latency
 ~~~~~~~
 
-On an idle destination port, with no other frame contending, a frame's first word enters the transmit path at most 36 clk cycles after its last word was written into the buffer, at every destination of a broadcast. At the pins this gives the following bound, which a test can measure. From the rising edge of ref_clk that samples the second low CRS_DV dibit ending a frame, to the rising edge of ref_clk at which TX_EN rises on a destination port that was idle, at most 640 ns pass. The bound is made of 36 clk cycles in the core, at most 3 ref_clk and 20 clk cycles on the receive side (the MAC, the crossing into the core and the wait for the port's receive slot), and at most 4 ref_clk cycles and 1 clk cycle on the transmit side (see the specification, Latency), 625 ns in all, rounded up.
+On an idle destination port, with no other frame contending, a frame's first word enters the transmit path at most 36 clk cycles after its last word was written into the buffer, at every destination of a broadcast. At the pins this gives the following bound, which a test can measure. From the rising edge of ref_clk that samples the second low CRS_DV dibit ending a frame, to the rising edge of ref_clk at which TX_EN rises on a destination port that was idle, at most 800 ns pass. The bound is made of 36 clk cycles in the core, at most 4 ref_clk and 36 clk cycles on the receive side, and at most 4 ref_clk cycles and 1 clk cycle on the transmit side, 781 ns in all, rounded up (see the specification, Latency). The receive side is longest when the frame's last word holds few bytes, because that word must wait until the word before it has been taken in the port's receive slot.
 
 Registers
 ---------

@@ -203,7 +203,7 @@ bank read, DOUT register, crossing load              3
 total                                                up to 35
 ==================================================== ======
 
-At the pins the receive side adds at most 3 REF_CLK cycles in ``mac_rx`` and its crossing plus 20 clk cycles for the crossing into the core and the wait for the receive slot, and the transmit side adds at most 4 REF_CLK cycles and 1 clk cycle. The pin-level bound in `Interface` (640 ns) is the sum, 57 clk and 7 REF_CLK cycles or 625 ns, rounded up.
+At the pins the receive side adds at most 3 REF_CLK cycles in ``mac_rx`` and its crossing plus 20 clk cycles for the crossing into the core and the wait for the receive slot. A last word of a few bytes follows the word before it by only a few REF_CLK cycles, and the receive crossing holds one word, so it waits until the wheel has taken the previous word in the port's slot. That adds up to one more turn of the wheel and the acknowledge, for at most 4 REF_CLK and 36 clk cycles on the receive side. The transmit side adds at most 4 REF_CLK cycles and 1 clk cycle. The pin-level bound in `Interface` (800 ns) is the sum, 73 clk and 8 REF_CLK cycles or 781 ns, rounded up. The 36-cycle core bound itself is measured inside the core by a script of its own.
 
 Bandwidth
 ~~~~~~~~~
