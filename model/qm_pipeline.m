@@ -533,6 +533,7 @@ var
   popped_entry: entry_t;
   freed: boolean;
   freed_entry: entry_t;
+  recycled: boolean;
   count_before_pop: nentry_t;
   copies: copies_t;
   q: queue_t;
@@ -819,7 +820,11 @@ begin
   end;
 
   -- ENTRY PUSH
-  if freed then
+  recycled := false;
+  if freed & entry_prefetch_count + (entry_popped ? 1 : 0) < ENTRY_PREFETCH then
+    undefine qent[freed_entry];
+    recycled := true;
+  elsif freed then
     undefine qent[freed_entry];
     if (DR7_ENTRY_FORWARD & entry_count = 0) | (!DR7_ENTRY_FORWARD & count_before_pop = 0) then
       entry_head := freed_entry;
@@ -875,6 +880,10 @@ begin
   end;
   if entry_popped then
     entry_prefetch[entry_prefetch_count] := popped_entry;
+    entry_prefetch_count := entry_prefetch_count + 1;
+  end;
+  if recycled then
+    entry_prefetch[entry_prefetch_count] := freed_entry;
     entry_prefetch_count := entry_prefetch_count + 1;
   end;
 

@@ -1,0 +1,2 @@
+rtl/egress_sched.sv
+tests/unit/qm/tb_egress_sched.sv
