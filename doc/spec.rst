@@ -68,7 +68,7 @@ No two stored frames share a first cell, so a frame's descriptor index is its fi
 
 Each queue keeps one spare entry at its tail. An enqueue writes the frame's fields and a fresh next pointer into that spare entry in one write, and the fresh entry becomes the new spare tail. A dequeue is one read. The eight ports' queues therefore hold 8 x NUM_CLASSES spare entries, and the rest serve copies.
 
-Every SRAM sits in a wrapper that ties A_DLY and B_DLY to 1, drives MEN only on an access, forces MEN low while BIST owns the memory, and brings out the BIST port with its collar and comparator. DOUT goes straight into a register at the macro's pins. The owner drives the address, data and enables from its own registers, so data whose address is registered at edge E0 is ready after edge E0+2. The eight banks share one registered 9-bit address bus and one 64-bit write-data bus, and only MEN, WEN and REN are per bank. That keeps the number of distinct SRAM input nets, and their hold fixes, small.
+Every SRAM sits in a wrapper that ties A_DLY and B_DLY to 1, drives MEN only on an access, forces MEN low while BIST owns the memory, and brings out the BIST port with its collar and comparator. DOUT goes straight into a register at the macro's pins. The owner drives the address, data and enables from its own registers, so data whose address is registered at edge E0 is ready after edge E0+2. Port A of ``u_link`` is the one exception: the free-list pop is a two-cycle loop, so that port's address is selected from the DOUT register and from registers of ``queue_mgr`` by one level of logic in front of the macro's pins. The eight banks share one registered 9-bit address bus and one 64-bit write-data bus, and only MEN, WEN and REN are per bank. That keeps the number of distinct SRAM input nets, and their hold fixes, small.
 
 The two-port memories have no collision logic, so a read and a write of one address in one cycle are never issued. ``queue_mgr`` forwards the written value instead. Concurrency in the queue manager is settled by its model-checked pipeline (`Queue manager model`): the release pipeline forwards copies outstanding between decrements of one descriptor in flight, and a pop that empties a free list takes a pushed chain's first cell or entry as its new head, so all 512 cells stay usable.
 

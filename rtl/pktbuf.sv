@@ -1,6 +1,6 @@
 // Chip top: the pad ring around the switch core.
 module pktbuf #(
-  parameter int NUM_CLASSES = 4
+  parameter int NUM_CLASSES = 2
 ) (
   input wire clk,
   input wire ref_clk,

@@ -2,7 +2,7 @@
 module pktbuf_core
   import pktbuf_pkg::*;
 #(
-  parameter int NUM_CLASSES = 4
+  parameter int NUM_CLASSES = 2
 ) (
   input  logic        clk,
   input  logic        ref_clk,
