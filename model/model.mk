@@ -58,14 +58,14 @@ $(addprefix model-,$(MODEL_PASS)): model-%: $(MODEL_BUILD)/%.bin
 	grep -A3 'State Space Explored' $(MODEL_BUILD)/$*.log
 
 # A hazard run passes only when the verifier stops on the expected error. Without DR7 the
-# head is loaded from a stale link word, which the model holds as undefined.
+# next pop takes its address from a stale link word in DOUT, which the model holds as undefined.
 model-no_dr6: $(MODEL_BUILD)/no_dr6.bin
 	! timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/no_dr6.log 2>&1
 	grep 'invariant "copies outstanding" failed' $(MODEL_BUILD)/no_dr6.log
 
 model-no_dr7_cells: $(MODEL_BUILD)/no_dr7_cells.bin
 	! timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/no_dr7_cells.log 2>&1
-	grep 'read of undefined value in cell_head' $(MODEL_BUILD)/no_dr7_cells.log
+	grep 'read of undefined value in link_dout' $(MODEL_BUILD)/no_dr7_cells.log
 
 model-no_dr7_entries: $(MODEL_BUILD)/no_dr7_entries.bin
 	! timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/no_dr7_entries.log 2>&1

@@ -133,7 +133,7 @@ var
   cell_head_valid: boolean;
   cell_tail: cell_t;
   cell_count: ncell_t;
-  pop_stage: stage_t;
+  pop_stage: stage_t;       -- 1 on the pins, 2 in the macro, 3 head in DOUT
   pop_load: boolean;
   pop_cell: cell_t;
   cell_prefetch: array[0..CELL_PREFETCH-1] of cell_t;
@@ -384,6 +384,7 @@ begin
   for i := 0 to CELL_PREFETCH-1 do
     if i < cell_prefetch_count & cell_prefetch[i] = c then hits := hits + 1; end;
   end;
+  if pop_stage = 1 & pop_cell = c then hits := hits + 1; end;
   for r: rx_t do
     if rx[r].state = RX_BUSY then
       hits := hits + chain_holds(rx[r].first, rx[r].n, c);
@@ -528,7 +529,8 @@ var
   port_busy: boolean;
   pushed: boolean;
   popped: boolean;
-  popped_cell: cell_t;
+  pop_entering: boolean;
+  head_in_dout: boolean;
   entry_popped: boolean;
   popped_entry: entry_t;
   freed: boolean;
@@ -603,16 +605,25 @@ begin
   undefine desc_addr;
   undefine desc_din;
 
-  -- POP COMPLETION
-  if pop_stage = 3 then
+  -- POP STAGES
+  -- The next head is in DOUT for one cycle. A pop issued now takes it
+  -- straight from there, otherwise it is loaded into cell_head at the next edge.
+  pop_entering := false;
+  head_in_dout := false;
+  if pop_stage = 1 then
+    pop_entering := true;
+    pop_stage := 2;
+  elsif pop_stage = 2 then
     if pop_load | !DR7_CELL_FORWARD then
-      copy_cell(cell_head, old_link_dout);
-      cell_head_valid := true;
+      head_in_dout := true;
+      pop_stage := 3;
+    else
+      pop_stage := 0;
     end;
+  elsif pop_stage = 3 then
+    copy_cell(cell_head, old_link_dout);
+    cell_head_valid := true;
     pop_stage := 0;
-    undefine pop_cell;
-  elsif pop_stage > 0 then
-    pop_stage := pop_stage + 1;
   end;
 
   -- LINK PORT A
@@ -639,14 +650,17 @@ begin
     drop_push.valid := false;
     pushed := true;
   end;
-  if !port_busy & !pushed & pop_stage = 0 & cell_head_valid & cell_count > 0
+  if !port_busy & !pushed & pop_stage != 2 & (cell_head_valid | head_in_dout) & cell_count > 0
      & cell_prefetch_count < CELL_PREFETCH then
     link_a_op := OP_READ;
-    link_a_addr := cell_head;
+    if head_in_dout then
+      link_a_addr := link_dout;
+    else
+      link_a_addr := cell_head;
+    end;
     port_busy := true;
     popped := true;
-    popped_cell := cell_head;
-    pop_cell := cell_head;
+    pop_cell := link_a_addr;
     pop_load := cell_count > 1;
     pop_stage := 1;
     cell_count := cell_count - 1;
@@ -682,9 +696,10 @@ begin
     taken := true;
   end;
   took_last := taken;
-  if popped then
-    cell_prefetch[cell_prefetch_count] := popped_cell;
+  if pop_entering then
+    cell_prefetch[cell_prefetch_count] := pop_cell;
     cell_prefetch_count := cell_prefetch_count + 1;
+    undefine pop_cell;
   end;
 
   -- RELEASE WRITE

@@ -111,10 +111,10 @@ module queue_mgr #(
   logic                  cell_head_valid;
   logic [8:0]            cell_tail;
   logic [9:0]            cell_count;
-  logic                  pop1_q;
-  logic                  pop2_q;
-  logic                  pop3_q;
+  logic                  pop1_q;          // read on the link pins
+  logic                  pop2_q;          // read in the macro
   logic                  pop_load_q;
+  logic                  head_wait_q;     // next head in DOUT
   logic [8:0]            cell_fifo [8];
   logic [3:0]            cell_fill;
 
@@ -228,7 +228,7 @@ module queue_mgr #(
   logic [8:0] push_first;
   logic [8:0] push_last;
   logic [5:0] push_n;
-  logic       head_load;
+  logic       head_in_dout;
   logic       head_known;
   logic [8:0] head_now;
   logic       pop_go;
@@ -246,40 +246,57 @@ module queue_mgr #(
     push_last = release_push_go ? release_push_last : drop_push_last;
     push_n = release_push_go ? release_push_n : drop_push_n;
 
-    // The head comes from DOUT in the edge that completes a pop, and a new
-    // pop may read it at that same edge.
-    head_load = pop3_q & pop_load_q;
-    head_known = cell_head_valid | head_load;
-    head_now = head_load ? link_a_dout[8:0] : cell_head;
+    // A pop whose read is in the macro leaves the next head in DOUT at the
+    // coming edge, and the pop issued there takes its address from DOUT.
+    head_in_dout = pop2_q & pop_load_q;
+    head_known = cell_head_valid | head_wait_q | head_in_dout;
+    head_now = head_wait_q ? link_a_dout[8:0] : cell_head;
     pop_go = ready_q & ~release_push_mem & ~link_write_go & ~drop_push_mem & ~push_go
-           & ~pop1_q & ~pop2_q & head_known & ~cells_empty & (cell_fill != 4'd8);
+           & ~pop1_q & head_known & ~cells_empty & (cell_fill != 4'd8);
   end
+
+  logic        link_a_men_q;
+  logic        link_a_wen_q;
+  logic        link_a_ren_q;
+  logic [8:0]  link_a_addr_q;
+  logic [15:0] link_a_din_q;
+  logic        link_a_from_dout_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_a_men <= 1'b0;
-      link_a_wen <= 1'b0;
-      link_a_ren <= 1'b0;
-      link_a_addr <= 9'd0;
-      link_a_din <= 16'd0;
+      link_a_men_q <= 1'b0;
+      link_a_wen_q <= 1'b0;
+      link_a_ren_q <= 1'b0;
+      link_a_addr_q <= 9'd0;
+      link_a_din_q <= 16'd0;
+      link_a_from_dout_q <= 1'b0;
     end else begin
-      link_a_men <= ~ready_q | release_push_mem | link_write_go | drop_push_mem | pop_go;
-      link_a_wen <= ~ready_q | release_push_mem | link_write_go | drop_push_mem;
-      link_a_ren <= pop_go;
+      link_a_men_q <= ~ready_q | release_push_mem | link_write_go | drop_push_mem | pop_go;
+      link_a_wen_q <= ~ready_q | release_push_mem | link_write_go | drop_push_mem;
+      link_a_ren_q <= pop_go;
+      link_a_from_dout_q <= pop_go & head_in_dout;
       if (!ready_q) begin
-        link_a_addr <= build_index;
-        link_a_din <= {7'd0, build_index + 9'd1};
+        link_a_addr_q <= build_index;
+        link_a_din_q <= {7'd0, build_index + 9'd1};
       end else if (release_push_mem | drop_push_mem) begin
-        link_a_addr <= cell_tail;
-        link_a_din <= {7'd0, push_first};
+        link_a_addr_q <= cell_tail;
+        link_a_din_q <= {7'd0, push_first};
       end else if (link_write_go) begin
-        link_a_addr <= link_write_prev;
-        link_a_din <= {7'd0, link_write_next};
+        link_a_addr_q <= link_write_prev;
+        link_a_din_q <= {7'd0, link_write_next};
       end else if (pop_go) begin
-        link_a_addr <= head_now;
+        link_a_addr_q <= head_now;
       end
     end
   end
+
+  // The pop loop closes in two cycles only if DOUT reaches the address pins
+  // through this one mux, so nothing else may be placed between them.
+  assign link_a_men = link_a_men_q;
+  assign link_a_wen = link_a_wen_q;
+  assign link_a_ren = link_a_ren_q;
+  assign link_a_addr = link_a_from_dout_q ? link_a_dout[8:0] : link_a_addr_q;
+  assign link_a_din = link_a_din_q;
 
   // FREE-CELL LIST
   always_ff @(posedge clk or negedge rst_n) begin
@@ -290,8 +307,8 @@ module queue_mgr #(
       cell_count <= 10'd512;
       pop1_q <= 1'b0;
       pop2_q <= 1'b0;
-      pop3_q <= 1'b0;
       pop_load_q <= 1'b0;
+      head_wait_q <= 1'b0;
     end else begin
       // A pop that took the last listed cell drops its DOUT, so a chain pushed
       // into the empty list meanwhile keeps its first cell as the head (DR7).
@@ -300,7 +317,7 @@ module queue_mgr #(
         cell_head_valid <= 1'b1;
       end else if (pop_go) begin
         cell_head_valid <= 1'b0;
-      end else if (head_load) begin
+      end else if (head_wait_q) begin
         cell_head <= head_now;
         cell_head_valid <= 1'b1;
       end
@@ -310,7 +327,7 @@ module queue_mgr #(
       cell_count <= cell_count + (push_go ? 10'(push_n) : 10'd0) - 10'(pop_go);
       pop1_q <= pop_go;
       pop2_q <= pop1_q;
-      pop3_q <= pop2_q;
+      head_wait_q <= head_in_dout & ~pop_go;
       if (pop_go) begin
         pop_load_q <= cell_count > 10'd1;
       end
@@ -318,6 +335,8 @@ module queue_mgr #(
   end
 
   // CELL PREFETCH
+  // The popped cell is the address on the pins, and it enters one edge after
+  // the pop.
   logic [3:0] cell_fill_taken;
 
   assign cell_fill_taken = cell_fill - 4'(cell_take);
@@ -330,13 +349,13 @@ module queue_mgr #(
       cell_fill <= 4'd0;
     end else begin
       for (int i = 0; i < 8; i++) begin
-        if (pop_go && cell_fill_taken == 4'(i)) begin
-          cell_fifo[i] <= head_now;
+        if (pop1_q && cell_fill_taken == 4'(i)) begin
+          cell_fifo[i] <= link_a_addr;
         end else if (cell_take && i < 7) begin
           cell_fifo[i] <= cell_fifo[i + 1];
         end
       end
-      cell_fill <= cell_fill_taken + 4'(pop_go);
+      cell_fill <= cell_fill_taken + 4'(pop1_q);
     end
   end
 

@@ -228,6 +228,8 @@ module tb_queue_mgr #(
 
   int cover_dr6 = 0;
   int cover_dr7_cells = 0;
+  int dr7_drop_offsets [5];        // drop pushes into the emptied cell list, by cycles after the pop
+  int dr7_release_offsets [5];
   int cover_dr7_entries = 0;
   int cover_desc_wait = 0;
 
@@ -476,14 +478,66 @@ module tb_queue_mgr #(
     end
   end
 
+  // POP LOOP
+  // While loop_watch is set, every read of the link macro must follow the
+  // one before by exactly two cycles.
+  int cycle = 0;
+  bit loop_watch = 1'b0;
+  int loop_limit = 0;
+  int loop_reads = 0;
+  int loop_last = 0;
+  int loop_slow = 0;
+
+  always @(negedge clk) begin
+    cycle++;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && loop_watch && loop_reads < loop_limit && link_a_men && link_a_ren) begin
+      if (loop_reads > 0 && cycle - loop_last != 2) begin
+        loop_slow++;
+        fail($sformatf("pop loop: link reads %0d cycles apart, want 2", cycle - loop_last));
+      end
+      loop_reads++;
+      loop_last = cycle;
+    end
+  end
+
+  task automatic watch_pops(int reads);
+    loop_reads = 0;
+    loop_limit = reads;
+    loop_watch = 1'b1;
+  endtask
+
+  task automatic check_pops(string where);
+    loop_watch = 1'b0;
+    if (loop_reads != loop_limit) begin
+      fail($sformatf("%s: %0d link reads, want %0d", where, loop_reads, loop_limit));
+    end
+    $display("%s: %0d link reads, %0d not two cycles after the one before", where, loop_reads, loop_slow);
+    loop_slow = 0;
+  endtask
+
   // HAZARD COVERAGE
+  // A push into the cell list that a pop emptied is binned by the cycles
+  // since the pop of the last listed cell.
+  int last_cell_pop = -100;
+
   always @(posedge clk) begin
     if (rst_n) begin
       if (u_dut.release_read && u_dut.rel2_v && u_dut.rel2_frame == rl_desc) begin
         cover_dr6++;
       end
-      if (u_dut.push_go && u_dut.cells_empty && (u_dut.pop1_q || u_dut.pop2_q || u_dut.pop3_q) && !u_dut.pop_load_q) begin
+      if (u_dut.push_go && u_dut.cells_empty && cycle - last_cell_pop <= 4) begin
         cover_dr7_cells++;
+        if (u_dut.release_push_go) begin
+          dr7_release_offsets[cycle - last_cell_pop]++;
+        end else begin
+          dr7_drop_offsets[cycle - last_cell_pop]++;
+        end
+      end
+      if (u_dut.pop_go && u_dut.cell_count == 10'd1) begin
+        last_cell_pop = cycle;
       end
       if (u_dut.entry_free && u_dut.entry_count_popped == 10'd0
           && (u_dut.epop_go || ((u_dut.epop1_q || u_dut.epop2_q || u_dut.epop3_q) && !u_dut.epop_load_q))) begin
@@ -607,6 +661,7 @@ module tb_queue_mgr #(
       deq_busy[p] = 0;
       pick_class[p] = '0;
     end
+    watch_pops(8);
     repeat (3) @(posedge clk);
     #1;
     rst_n = 1'b1;
@@ -622,6 +677,24 @@ module tb_queue_mgr #(
     end
     check_counts("after build");
     $display("build: qm_ready after %0d cycles, FREE_CELLS %0d, FREE_ENTRIES %0d", ready_cycles, free_cells, free_entries);
+    check_pops("prefetch fill after build");
+
+    // takes at the wheel's rate, one cell a frame so that no link write
+    // takes the port
+    for (int i = 0; i < 16; i++) begin
+      big[i] = new_frame();
+    end
+    watch_pops(16);
+    for (int i = 0; i < 16; i++) begin
+      take(big[i]);
+    end
+    repeat (8) @(posedge clk);
+    check_pops("16 takes at the wheel's rate");
+    for (int i = 0; i < 16; i++) begin
+      f_len[big[i]] = 64;
+      finish(big[i], FR_ERR, i % 8, 8'd0, 0);
+    end
+    check_counts("pop loop");
 
     // one multicast frame, sent and released
     fid = new_frame();
@@ -731,7 +804,7 @@ module tb_queue_mgr #(
     check_counts("entries drained");
 
     // last listed cell popped while a drop pushes a chain (DR7, cells)
-    for (int offset = -4; offset < 6; offset++) begin
+    for (int offset = -2; offset < 5; offset++) begin
       for (int i = 0; i < 16; i++) begin
         big[i] = new_frame();
       end
@@ -767,7 +840,7 @@ module tb_queue_mgr #(
     end
 
     // the same with the release of a frame's last copy in place of the drop
-    for (int offset = -8; offset < 3; offset++) begin
+    for (int offset = -4; offset < 3; offset++) begin
       victim = new_frame();
       receive(victim, 192);
       finish(victim, FR_GOOD, 0, 8'b0000_0010, 0);
@@ -794,6 +867,10 @@ module tb_queue_mgr #(
           sending[1] = -1;
         end
       join
+
+      // Hold the newcomer's drop back, or its push meets the emptied list
+      // before a late release push can.
+      repeat (8) @(negedge clk);
       f_len[newcomer] = 64;
       finish(newcomer, FR_ERR, 3, 8'd0, 0);
       for (int i = 0; i < 16; i++) begin
@@ -856,8 +933,13 @@ module tb_queue_mgr #(
     if (cover_dr6 == 0) begin
       fail("no release was forwarded (DR6 not reached)");
     end
-    if (cover_dr7_cells == 0) begin
-      fail("no push met an emptied cell list (DR7 not reached)");
+    for (int offset = 1; offset <= 3; offset++) begin
+      if (dr7_drop_offsets[offset] == 0) begin
+        fail($sformatf("no drop push into the emptied cell list %0d cycles after the pop (DR7)", offset));
+      end
+      if (dr7_release_offsets[offset] == 0) begin
+        fail($sformatf("no release push into the emptied cell list %0d cycles after the pop (DR7)", offset));
+      end
     end
     if (cover_dr7_entries == 0) begin
       fail("no entry push met an emptied entry list (DR7 not reached)");
@@ -870,6 +952,10 @@ module tb_queue_mgr #(
     end
     $display("coverage: DR6 forwards %0d, DR7 cell pushes %0d, DR7 entry pushes %0d, descriptor waits %0d",
              cover_dr6, cover_dr7_cells, cover_dr7_entries, cover_desc_wait);
+    $display("DR7 cell pushes 0 to 4 cycles after the pop: drops %0d %0d %0d %0d %0d, releases %0d %0d %0d %0d %0d",
+             dr7_drop_offsets[0], dr7_drop_offsets[1], dr7_drop_offsets[2], dr7_drop_offsets[3], dr7_drop_offsets[4],
+             dr7_release_offsets[0], dr7_release_offsets[1], dr7_release_offsets[2], dr7_release_offsets[3],
+             dr7_release_offsets[4]);
     if (errors != 0) begin
       $fatal(1, "tb_queue_mgr: %0d errors", errors);
     end
