@@ -57,7 +57,7 @@ A reset of one domain alone behaves as follows.
 * trst_n clears the TAP. A march in progress is aborted, and the switch must then be reset by rst_n before traffic.
 * A port reset drops the frame that port p is receiving and returns its cells. The copy that port p is sending is cut off at the pin and released as if it had been sent, so the frame's cells are freed when its last copy is done. Frames queued for port p stay queued and are sent after the reset, each from its start. Other ports are not disturbed. The transmitter starts a frame only from its first word, so no fragment leaves the port after the reset.
 
-While any part of a port is in reset, no word passes between its REF_CLK side and the core. A frame that begins at the pins before STATUS.READY is set, or while a memory test runs, is discarded whole. An SPI transaction may start in the first clk cycle after rst_n is released. A TAP operation may start on the first tck edge after trst_n is released.
+A frame that a port is sending when rst_n or its port reset begins is cut off: TX_EN falls within 3 ref_clk cycles of the reset reaching the REF_CLK side, and the frame is never completed or resumed. The fragment ends without its FCS, so a receiver counts it as errored. While any part of a port is in reset, no word passes between its REF_CLK side and the core. A frame that begins at the pins before STATUS.READY is set, or while a memory test runs, is discarded whole. An SPI transaction may start in the first clk cycle after rst_n is released. A TAP operation may start on the first tck edge after trst_n is released.
 
 Frames
 ------
@@ -215,7 +215,7 @@ code        instruction    data register
 Memory test
 ~~~~~~~~~~~
 
-Setting MBIST_RUN starts March C- (10 operations a word: w0 up; r0, w1 up; r1, w0 up; r0, w1 down; r1, w0 down; r0 up) on all 13 memories at once at the clk rate, port A of each two-port memory first and then port B. A full test takes about 10,300 clk cycles. When it ends, done is set and stays until MBIST_RUN is cleared. The fail bits are sticky and are cleared when a test starts. Bit order: 0 to 7 the buffer banks 0 to 7, 8 and 9 the address table ways 0 and 1, 10 the cell links, 11 the queue entries, 12 the descriptors. Clearing MBIST_RUN, or a TAP reset, aborts the test and leaves done at 0. The switch accepts no frame while the test runs, and must be reset by rst_n after it before traffic.
+Setting MBIST_RUN starts March C- (10 operations a word: w0 up; r0, w1 up; r1, w0 up; r0, w1 down; r1, w0 down; r0 up) on all 13 memories at once at the clk rate, port A of each two-port memory first and then port B. A full test takes about 10,300 clk cycles. When it ends, done is set and stays until MBIST_RUN is cleared. The fail bits are sticky and are cleared when a test starts. Bit order: 0 to 7 the buffer banks 0 to 7, 8 and 9 the address table ways 0 and 1, 10 the cell links, 11 the queue entries, 12 the descriptors. Clearing MBIST_RUN, or a TAP reset, aborts the test and leaves done at 0. The switch accepts no frame while the test runs, and must be reset by rst_n after it before traffic. A frame being sent when the test takes the memories is ended early with an inverted FCS, so that it is received as errored, and no port starts a frame from then until rst_n.
 
 Scan
 ~~~~

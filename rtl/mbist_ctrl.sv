@@ -4,6 +4,7 @@ module mbist_ctrl (
   input  logic        rst_n,
   input  logic        mbist_run,        // TCK domain
   output logic        bist_active,
+  output logic        mem_lost,         // the memories were tested since reset
 
   output logic        bist_en_a,
   output logic        bist_en_b,
@@ -65,6 +66,16 @@ module mbist_ctrl (
     .a (active_q),
     .y (bist_active)
   );
+
+  // LOST CONTENTS
+  // A test overwrites the lists and the table, so traffic stays off until the next reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_lost <= 1'b0;
+    end else if (active_q) begin
+      mem_lost <= 1'b1;
+    end
+  end
 
   // MARCH C- ELEMENTS
   // 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 up r0

@@ -146,6 +146,8 @@ module pktbuf_core
 
   // WHEEL
   logic        rx_accept;
+  logic [7:0]  tx_allowed;
+  logic        mem_lost;
   logic        ready;
   logic        cell_avail;
   logic [8:0]  cell_next;
@@ -172,7 +174,9 @@ module pktbuf_core
   logic [2:0]  tr_nbytes_m1 [8];
   logic [7:0]  tr_ack;
 
-  assign rx_accept = ready & ~bist_active;
+  // The memory test takes the SRAMs, so frames stop in both directions from its start until the next reset.
+  assign rx_accept = ready & ~bist_active & ~mem_lost;
+  assign tx_allowed = tx_ready & {8{~(bist_active | mem_lost)}};
 
   tdm_wheel u_wheel (
     .clk(clk),
@@ -182,7 +186,7 @@ module pktbuf_core
     .rx_valid(rx_valid),
     .rx_word(rx_word),
     .rx_take(rx_take),
-    .tx_ready(tx_ready),
+    .tx_ready(tx_allowed),
     .tx_load(tx_load),
     .tx_word(tx_word),
     .cell_avail(cell_avail),
@@ -658,6 +662,7 @@ module pktbuf_core
     .rst_n(core_rst_n),
     .mbist_run(mbist_run),
     .bist_active(bist_active),
+    .mem_lost(mem_lost),
     .bist_en_a(bist_en_a),
     .bist_en_b(bist_en_b),
     .bist_men(bist_men),
