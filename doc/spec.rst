@@ -24,34 +24,34 @@ A frame is stored from its DA through its FCS. The stored FCS is not sent. ``tx_
 Units
 -----
 
-============================ ============ =================================================================== ===========
-unit                         clock        function                                                            planned cells
-============================ ============ =================================================================== ===========
-``rmii_mac`` x8              REF_CLK, clk MAC receive and transmit, FCS, word crossings                       11,000
-``tdm_wheel``                clk          slot counter, bank muxes, bank address and data registers           4,500
-``ingress_parser``           clk          header fields, class map, frame end requests                       1,000
-``fdb``                      clk          two-way hashed table, lookup, learning, aging                      3,500
-``queue_mgr``                clk          free-cell list, chains, entries, descriptors, queues, admission    4,500
-``egress_sched`` x8, ``tx_fetch`` clk     strict priority over WRR, chain walk, copy release                 3,000
-``csr``, ``spi_slave``, ``mdio_master`` clk register file, counters, SPI, MDIO                              4,000
-``jtag_tap``, ``mbist_ctrl`` TCK, clk     TAP, test control, march engine, collars and comparators            1,500
-total                                                                                                         33,000
-============================ ============ =================================================================== ===========
+======================================= ============ =============================================================== =============
+unit                                    clock        function                                                        planned cells
+======================================= ============ =============================================================== =============
+``rmii_mac`` x8                         REF_CLK, clk MAC receive and transmit, FCS, word crossings                   11,000
+``tdm_wheel``                           clk          slot counter, bank muxes, bank address and data registers       4,500
+``ingress_parser``                      clk          header fields, class map, frame end requests                    1,000
+``fdb``                                 clk          two-way hashed table, lookup, learning, aging                   3,500
+``queue_mgr``                           clk          free-cell list, chains, entries, descriptors, queues, admission 4,500
+``egress_sched`` x8, ``tx_fetch``       clk          strict priority over WRR, chain walk, copy release              3,000
+``csr``, ``spi_slave``, ``mdio_master`` clk          register file, counters, SPI, MDIO                              4,000
+``jtag_tap``, ``mbist_ctrl``            TCK, clk     TAP, test control, march engine, collars and comparators        1,500
+total                                                                                                                33,000
+======================================= ============ =============================================================== =============
 
 The number of traffic classes per port is the parameter ``NUM_CLASSES`` (2 to 8) of ``pktbuf``. It sizes the queue state, the WRR weights and credits and the per-queue drop counters. Throughput does not depend on it. It was set after the first synthesis, as recorded in the run records, to come nearest the planned size without padding or cutting function.
 
 Memories
 --------
 
-============================ ================================== ==================================================================
-instance                     macro                              content
-============================ ================================== ==================================================================
-``u_bank0`` .. ``u_bank7``   RM_IHPSG13_1P_512x64_c2_bm_bist    word w of every cell in bank w, address = cell
-``u_fdb_way0``, ``u_fdb_way1`` RM_IHPSG13_1P_512x64_c2_bm_bist  address table, 512 entries a way
-``u_link``                   RM_IHPSG13_2P_512x16_c2_bm_bist    next cell of every cell (free list and frame chains)
-``u_qent``                   RM_IHPSG13_2P_512x32_c2_bm_bist    queue entries and the free-entry list
-``u_desc``                   RM_IHPSG13_1P_512x32_c2_bm_bist    frame descriptors, indexed by the frame's first cell
-============================ ================================== ==================================================================
+============================== =============================== ====================================================
+instance                       macro                           content
+============================== =============================== ====================================================
+``u_bank0`` .. ``u_bank7``     RM_IHPSG13_1P_512x64_c2_bm_bist word w of every cell in bank w, address = cell
+``u_fdb_way0``, ``u_fdb_way1`` RM_IHPSG13_1P_512x64_c2_bm_bist address table, 512 entries a way
+``u_link``                     RM_IHPSG13_2P_512x16_c2_bm_bist next cell of every cell (free list and frame chains)
+``u_qent``                     RM_IHPSG13_2P_512x32_c2_bm_bist queue entries and the free-entry list
+``u_desc``                     RM_IHPSG13_1P_512x32_c2_bm_bist frame descriptors, indexed by the frame's first cell
+============================== =============================== ====================================================
 
 Word formats:
 
@@ -75,13 +75,13 @@ The two-port memories have no collision logic, so a read and a write of one addr
 Clocks and resets
 -----------------
 
-===========  ======  ====================  ===================  ======================================
-clock        pad     period                setup uncertainty    domain
-===========  ======  ====================  ===================  ======================================
-``clk``      south   8.5106 ns (117.5 MHz) 0.2553 ns            core, all SRAMs, BIST
-``ref_clk``  south   20 ns (50 MHz)        0.6 ns               RMII side of the eight MACs
-``tck``      south   40 ns (25 MHz)        1.2 ns               TAP
-===========  ======  ====================  ===================  ======================================
+===========  ======  ======================  ===================  ======================================
+clock        pad     period                  setup uncertainty    domain
+===========  ======  ======================  ===================  ======================================
+``clk``      south   8.5106 ns (117.5 MHz)   0.2553 ns            core, all SRAMs, BIST
+``ref_clk``  south   20 ns (50 MHz)          0.6 ns               RMII side of the eight MACs
+``tck``      south   40 ns (25 MHz)          1.2 ns               TAP
+===========  ======  ======================  ===================  ======================================
 
 The clocks are mutually asynchronous, and hold uncertainty is 50 ps on each. In test mode a clock mux (``clk_mux``) at the REF_CLK root selects ``clk``, so that in shift mode every scanned flop runs on the scan clock that the tester drives on the ``clk`` pad. The TAP is not scanned.
 

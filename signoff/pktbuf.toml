@@ -48,3 +48,53 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # POWER
 [power]
 workload = "test=workload"
+
+# PORT BUDGETS
+# RMII keeps its locked budgets in func and mbist. In shift the tester times every RMII pin against clk.
+[[timing.port]]
+name = "rmii_*"
+modes = ["shift"]
+input_ns = [2.0, 10.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "tms"
+input_ns = [0.0, 5.0]
+[[timing.port]]
+name = "tdi"
+input_ns = [0.0, 5.0]
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 5.0]
+[[timing.port]]
+name = "spi_miso"
+output_ns = [0.0, 2.0]
+[[timing.port]]
+name = "mdc"
+output_ns = [0.0, 2.0]
+[[timing.port]]
+name = "mdio"
+output_ns = [0.0, 2.0]
+
+# Every pin sees a board driver no stronger than a four-times buffer and 10 pF of board load.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+# The output pads' Liberty stops short of the 10 pF board load that their tables cover.
+[[timing.macro_pin]]
+name = ["u_pad_rmii_txd_*/pad", "u_pad_rmii_tx_en_*/pad", "u_pad_mdc/pad", "u_pad_mdio/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad"]
+reason = "a 10 pF board load on each output pad, inside the range of its delay tables"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["rmii_txd"]
+stage = "layout"
+reason = "scan flops, chains and lock-up latches are added in the layout; in test mode rmii_txd[2k] carries chain k"
+
+[[allow]]
+what = "latch"
+names = ["u_core.scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from the REF_CLK tree to the core tree"

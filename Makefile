@@ -1,0 +1,140 @@
+PROJECT := $(CURDIR)
+
+include flow/config.mk
+include tools/tools.mk
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+PYTHON ?= python3
+
+.PHONY: all synth floorplan place timing flow-ci equiv-ci early check-floorplan triage picture tool-versions FORCE
+all: place
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its inputs changes, so a stage reruns only then.
+STAMPS = $(FLOW_BUILD)/stamps
+define content_stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+# RTL
+# The file list is the design's own where design.json exists.
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || \
+	echo $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(wildcard rtl/*.sv)))
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+
+# SYNTHESIS
+SYNTH_DIR = $(FLOW_BUILD)/synth
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SRAMS)))
+
+synth: $(SYNTH_NETLIST_FILES)
+
+$(SYNTH_NETLIST_FILES): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/files.f
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$@,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/files.f)
+
+# LAYOUT
+ORFS_WORK = $(FLOW_BUILD)/orfs
+RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+	WORK_HOME=$(ORFS_WORK) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(TOOL_THREADS)
+FLOORPLAN_SCRIPTS = flow/floorplan.py flow/floorplan.toml flow/pad_ring.tcl flow/keep.tcl flow/scan_swap.tcl \
+	flow/macros.tcl flow/mac_regions.tcl flow/rows.tcl flow/pdn.tcl flow/config.mk tools/tools.mk
+
+$(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST_FILES) $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS),))
+$(eval $(call content_stamp,global_place,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/scan_constraints.tcl,))
+$(eval $(call content_stamp,place,$(STAMPS)/global_place.sha flow/place_repair.tcl flow/place_legal_repair.tcl,))
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(SYNTH_NETLIST_FILES)
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST_FILES) $(foreach l,$(ADDITIONAL_LEFS),--lef $(l)) \
+	  --die "$(DIE_AREA)" --core "$(CORE_AREA)" --out $(FLOORPLAN_OUT)
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST_FILES) $(RESULTS)/1_2_yosys.v
+	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CI CHECKS OF THE FLOW
+# Global placement must leave no unconstrained endpoint, no constraint that matches nothing, no illegal macro
+# and no supply pin off its net.
+CHECK_DIR = $(FLOW_BUILD)/checks
+MODES = flow func shift mbist
+
+flow-ci: $(RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for mode in $(MODES); do \
+	  CHECK_DB=$(RESULTS)/3_3_place_gp.odb CHECK_MODE=$$mode PROJECT=$(PROJECT) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAMS="$(SRAMS)" \
+	    $(LAYOUT_RUN) flow/checks.tcl > $(CHECK_DIR)/$$mode.log 2>&1 || status=1; \
+	  $(PYTHON) flow/check_log.py $(CHECK_DIR)/$$mode.log || status=1; \
+	done; exit $$status
+
+# EQUIVALENCE OF THE CI NETLIST
+# The netlist after global placement, scan stitched, against the RTL.
+EQ_DIR = $(FLOW_BUILD)/equivalence
+equiv-ci: $(RESULTS)/3_3_place_gp.odb $(SYNTH_NETLIST_FILES)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	CHECK_DB=$< NETLIST_OUT=$(EQ_DIR)/netlist_placed.v EQ_NETLIST_OUT=$(EQ_DIR)/netlist_scan_off.v \
+	  $(LAYOUT_RUN) flow/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+	$(PYTHON) flow/eq_pads.py $(EQ_DIR)/netlist_scan_off.v $(EQ_DIR)/in/netlist.v
+	$(call reference,$(EQ_DIR)/reference.v,$(SYNTH_DIR)/files.f)
+	$(PYTHON) flow/eq_pads.py $(EQ_DIR)/reference.v $(EQ_DIR)/in/ref.v --may-lack
+	cp $(EQ_DIR)/reference.v.boxes $(EQ_DIR)/in/ref.v.boxes
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(call equivalence,$(EQ_DIR))
+
+# HAND-OFF
+# Sign-off reads the placed layout as DEF.
+$(FLOW_BUILD)/pktbuf_placed.def: $(RESULTS)/3_place.odb
+	CHECK_DB=$< CHECK_DEF=$@ $(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_BUILD)/write_def.log 2>&1 || { tail -20 $(FLOW_BUILD)/write_def.log; exit 1; }
+
+# A picture of the placed layout, drawn by OpenROAD from the DEF.
+picture: $(FLOW_BUILD)/pktbuf_placed.png
+$(FLOW_BUILD)/pktbuf_placed.png: $(FLOW_BUILD)/pktbuf_placed.def
+	PICTURE_DEF=$< PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAMS="$(SRAMS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
+
+early: $(FLOW_BUILD)/pktbuf_placed.def
+	signoff run signoff/pktbuf.toml --early $< --out build/signoff-early
+
+check-floorplan: $(FLOW_BUILD)/pktbuf_placed.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) flow/check_floorplan.py --def $< --floorplan $(FLOORPLAN_OUT)/floorplan.json \
+	  --chains $(RESULTS)/scan_chains.tsv --config flow/config.mk --settings flow/floorplan.toml \
+	  --limits signoff/pktbuf.limits.toml $(foreach l,$(ADDITIONAL_LEFS),--lef $(l))
+
+# TIMING AT PLACEMENT
+# Setup at the slow corner in the functional and BIST modes, with placement parasitics.
+TIMING_DIR = $(FLOW_BUILD)/timing
+TIMING_MODES ?= func mbist
+timing: $(foreach m,$(TIMING_MODES),$(TIMING_DIR)/$(m).rpt)
+
+$(TIMING_DIR)/%.rpt: $(RESULTS)/3_place.odb $(CONSTRAINTS)
+	@mkdir -p $(TIMING_DIR)
+	CHECK_DB=$< CHECK_MODE=$* TIMING_REPORT=$@ PROJECT=$(PROJECT) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	  SRAMS="$(SRAMS)" $(LAYOUT_RUN) flow/timing.tcl > $(TIMING_DIR)/$*.log 2>&1 || { tail -20 $(TIMING_DIR)/$*.log; exit 1; }
+	grep -E '^(wns|tns|worst slack)' $(TIMING_DIR)/$*.log
+
+TIMING_REPORTS ?= $(foreach m,$(TIMING_MODES),$(TIMING_DIR)/$(m).rpt)
+triage: $(TIMING_REPORTS)
+	$(PYTHON) flow/triage.py $(TIMING_REPORTS)
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+# OTHER TARGETS
+# Each part of the project keeps its targets in a make include of its own folder.
+-include $(filter-out flow/config.mk tools/tools.mk,$(sort $(wildcard */*.mk)))

@@ -1,0 +1,13 @@
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# BOARD DRIVERS
+set board_inputs [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $board_inputs
+
+# BOARD LOADS
+set_load 10.0 [all_outputs]
+

@@ -1,0 +1,10 @@
+set pktbuf_mode shift
+
+source constraints/clocks.tcl
+source constraints/modes.tcl
+source constraints/electrical.tcl
+source constraints/rmii.tcl
+source constraints/host.tcl
+source constraints/jtag.tcl
+source constraints/resets.tcl
+source constraints/crossings.tcl

@@ -1,0 +1,57 @@
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT
+FLOW_BUILD ?= $(PROJECT)/build/flow
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
+        RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# DESIGN
+export DESIGN_NAME = pktbuf
+export DESIGN_NICKNAME = pktbuf
+export PLATFORM = ihp-sg13g2
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/pktbuf.v
+export SDC_FILE = $(PROJECT)/constraints/flow.sdc
+# Later stages lose SDC_FILE, so the hooks read the constraints by this name.
+export FLOW_SDC = $(SDC_FILE)
+
+# MACROS AND CORNERS
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# The die and core follow from the pad ring: seal ring 70, bond pad 70, pad 180 and a ring gap of 40 um a side.
+# The core's lower and upper edges lie on the 3.78 um row grid of the die, 570 rows in all.
+export DIE_AREA = 0 0 2880 2880
+export CORE_AREA = 360 362.88 2520 2517.48
+export FLOORPLAN_OUT = $(FLOW_BUILD)/floorplan
+export FOOTPRINT_TCL = $(PROJECT)/flow/pad_ring.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/keep.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros.tcl
+# The floorplan keeps cells off the macros itself, and the channels must stay open for the bank registers.
+export MACRO_PLACE_HALO = 0 0
+export MAC_REGION_DEPTH = 220
+export TAPCELL_TCL = $(PROJECT)/flow/rows.tcl
+export PDN_TCL = $(PROJECT)/flow/pdn.tcl
+export DONT_BUFFER_PORTS = 1
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# SCAN
+export SCAN_CHAINS = 8
+export SCAN_BALANCE = 0.05
+
+# PLACE
+# The pad ring places every terminal, so the first global placement is the timing-driven one, and the chains follow it.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT)/flow/scan_constraints.tcl
+export POST_RESIZE_TCL = $(PROJECT)/flow/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/scan_constraints.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_legal_repair.tcl
+
+# ROUTE
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

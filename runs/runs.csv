@@ -1,0 +1,12 @@
+run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+001,debug core,placement,-12.42,,,0.099,,2356459,first stitch; timer names missed the REF_CLK flops
+001,debug core,placement,0.000,0.000,-0.629,0.099,,2356459,after fixes; hold with ideal clocks
+004,pktbuf,placement,-0.629,-9.229,-0.640,0.099,,2909470,stock placement repair
+004,pktbuf,placement,0.000,0.000,-0.640,0.099,,2906380,setup repair before legalization; worst +0.203
+010,pktbuf NUM_CLASSES=2,synthesis,,,,,,,42079 cells; chosen
+010,pktbuf NUM_CLASSES=4,synthesis,,,,,,,46090 cells
+010,pktbuf NUM_CLASSES=8,synthesis,,,,,,,53687 cells
+005,pktbuf,placement,-12.047,-35.751,-0.657,,,,chains 2 to 4 began on core flops
+005,pktbuf,placement,0.000,0.000,-0.604,0.095,,2840811,MAC regions and REF_CLK chain starts; worst +0.041
+007,pktbuf,placement,-1.962,-13.298,,0.096,,,density 0.60; one repair; legalization moved cells 400 um
+007,pktbuf,placement,0.000,0.000,-0.655,0.096,,2837535,density 0.65; second repair after legalization; worst +0.783

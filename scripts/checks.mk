@@ -1,0 +1,85 @@
+.PHONY: check-latency check-xprop check-scan check-bist check-utilization check-clocks
+
+CHECKS_BUILD ?= $(CURDIR)/build/checks
+PYTHON ?= python3
+VERILATOR ?= verilator
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 60
+RUN_CHECK = $(PYTHON) scripts/run_check.py --timeout $(CHECK_TIMEOUT)
+
+# MODELS AND SOURCES
+# The four-state simulator, FOUR_STATE_SIM, is named in tools/checks_tools.mk.
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
+KIT_SRAM_MODELS = $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+	RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT_REF)/sg13g2_sram/verilog/$(m).v)
+DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# LATENCY IN THE CORE
+# LATENCY_ARGS passes plusargs to the bench, such as +bound=30.
+LATENCY_BUILD = $(CHECKS_BUILD)/latency
+LATENCY_ARGS ?=
+VERILATE = $(VERILATOR) --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint \
+	-Wno-style -Wno-MODDUP -Wno-PINMISSING -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-TIMESCALEMOD
+
+check-latency:
+	rm -rf $(LATENCY_BUILD) && mkdir -p $(LATENCY_BUILD)
+	$(VERILATE) --top-module latency_tb -Mdir $(LATENCY_BUILD)/obj -o latency_tb tests/models/kit_cells.sv \
+	  $(KIT_SRAM_MODELS) $(DESIGN_FILES) tests/latency/latency_tb.sv > $(LATENCY_BUILD)/build.log 2>&1 || \
+	  { tail -20 $(LATENCY_BUILD)/build.log; echo "FAIL the bench did not build"; echo "0 passed, 1 failed"; exit 1; }
+	$(RUN_CHECK) --log $(LATENCY_BUILD)/sim.log -- $(LATENCY_BUILD)/obj/latency_tb $(LATENCY_ARGS)
+
+# UNKNOWN START
+XPROP_BUILD = $(CHECKS_BUILD)/xprop
+
+check-xprop:
+	rm -rf $(XPROP_BUILD) && mkdir -p $(XPROP_BUILD)
+	$(RUN_CHECK) --log $(XPROP_BUILD)/sim.log -- $(FOUR_STATE_SIM) --top xprop_tb $(KIT_CELL_MODELS) \
+	  $(KIT_SRAM_MODELS) $(DESIGN_FILES) tests/xprop/xprop_tb.sv
+
+# SCAN SHIFT ON A NETLIST
+# NETLIST names the netlist under test. By default it is the one that the layout writes after global placement,
+# with the chains stitched.
+SCAN_NETLIST = $(or $(NETLIST),$(FLOW_BUILD)/equivalence/netlist_placed.v)
+SCAN_BUILD = $(CHECKS_BUILD)/scan
+
+check-scan:
+	rm -rf $(SCAN_BUILD) && mkdir -p $(SCAN_BUILD)
+	$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) --include $(SCAN_BUILD)/scan_chains.svh \
+	  --report $(SCAN_BUILD)/chains.tsv
+	$(RUN_CHECK) --need $(SCAN_NETLIST) --log $(SCAN_BUILD)/sim.log -- $(FOUR_STATE_NETLIST_SIM) -Itests/common \
+	  -I$(SCAN_BUILD) --top scan_tb $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(SCAN_NETLIST) tests/scan/scan_tb.sv
+
+# MEMORY BIST ON A NETLIST
+# The synthesized netlist stands in by default until the final one exists.
+BIST_NETLIST = $(or $(NETLIST),$(FLOW_BUILD)/synth/pktbuf.v)
+BIST_BUILD = $(CHECKS_BUILD)/bist
+
+check-bist:
+	rm -rf $(BIST_BUILD) && mkdir -p $(BIST_BUILD)
+	$(RUN_CHECK) --need $(BIST_NETLIST) --log $(BIST_BUILD)/sim.log -- $(FOUR_STATE_NETLIST_SIM) -Itests/common \
+	  --top bist_tb $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(BIST_NETLIST) tests/bist/bist_tb.sv
+
+# UTILIZATION OF THE ROUTED CORE
+# Cells and macros over the core, fill and decap cells left out.
+# DEF, and SPEF for the clocks, name the routed layout on the command line.
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(ADDITIONAL_LEFS)
+
+check-utilization:
+	$(PYTHON) scripts/utilization.py --def "$(DEF)" $(addprefix --lef ,$(LAYOUT_LEFS))
+
+# CLOCK TREE
+# Insertion and skew of the core clock over every sink, SRAM clock pins included, and each SRAM's lead on its
+# interface registers, at the slow and the fast corner.
+CLOCKS_BUILD = $(CHECKS_BUILD)/clocks
+CLOCK_CORNERS = slow fast
+
+check-clocks:
+	rm -rf $(CLOCKS_BUILD) && mkdir -p $(CLOCKS_BUILD)
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  $(PYTHON) scripts/run_check.py --timeout 600 --log $(CLOCKS_BUILD)/$$corner.log -- openroad -python -exit \
+	    -threads $(CHECK_THREADS) scripts/clock_tree.py --def "$(DEF)" --spef "$(SPEF)" --corner $$corner \
+	    --platform $(PLATFORM_DIR) --sram-dir $(SRAM_DIR) --srams "$(SRAMS)" || status=1; \
+	done; exit $$status
