@@ -176,15 +176,15 @@ module csr #(
   end
 
   // PER-PORT CONFIGURATION
-  // Only the classes that exist are stored; the rest read as 0.
-  logic [NUM_CLASSES-1:0] strict_q [8];
+  // Weights are stored only for the classes that exist, and the rest read as 0. Every STRICT bit reads back as written.
+  logic [7:0]             strict_q [8];
   logic [3:0]             weight_q [8][NUM_CLASSES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 8; p++) begin
         port_pcp[p] <= '0;
-        strict_q[p] <= NUM_CLASSES'(1) << (NUM_CLASSES - 1);
+        strict_q[p] <= 8'(1) << (NUM_CLASSES - 1);
         for (int c = 0; c < NUM_CLASSES; c++) begin
           weight_q[p][c] <= 4'(c + 1);
         end
@@ -193,7 +193,7 @@ module csr #(
       for (int p = 0; p < 8; p++) begin
         if (!reg_addr[3] && reg_addr[2:0] == 3'(p)) begin
           port_pcp[p] <= reg_wdata[2:0];
-          strict_q[p] <= reg_wdata[8 +: NUM_CLASSES];
+          strict_q[p] <= reg_wdata[15:8];
         end
         if (reg_addr[3] && reg_addr[2:0] == 3'(p)) begin
           for (int c = 0; c < NUM_CLASSES; c++) begin
@@ -205,7 +205,7 @@ module csr #(
   end
 
   for (genvar p = 0; p < 8; p++) begin : g_port_config
-    assign strict_mask[p] = 8'(strict_q[p]);
+    assign strict_mask[p] = strict_q[p];
     for (genvar c = 0; c < 8; c++) begin : g_class
       if (c < NUM_CLASSES) begin : g_used
         assign weight[p][c] = weight_q[p][c];

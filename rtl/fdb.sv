@@ -390,7 +390,6 @@ module fdb (
         write1 = ~match0 & (match1 | (valid0 & ~valid1));
       end
       OP_DELETE: begin
-        entry_new = '0;
         write0 = match0;
         write1 = match1;
       end
@@ -406,9 +405,14 @@ module fdb (
   always_comb begin
     entry0 = entry_new;
     entry1 = entry_new;
+    // A removed entry keeps its fields with valid cleared, so a table read shows what was there.
     if (p3.kind == OP_AGE) begin
-      entry0 = (age0 == 2'd3) ? 64'd0 : {way0_dout[63:62], age0 + 2'd1, way0_dout[59:0]};
-      entry1 = (age1 == 2'd3) ? 64'd0 : {way1_dout[63:62], age1 + 2'd1, way1_dout[59:0]};
+      entry0 = (age0 == 2'd3) ? {1'b0, way0_dout[62:0]} : {way0_dout[63:62], age0 + 2'd1, way0_dout[59:0]};
+      entry1 = (age1 == 2'd3) ? {1'b0, way1_dout[62:0]} : {way1_dout[63:62], age1 + 2'd1, way1_dout[59:0]};
+    end
+    if (p3.kind == OP_DELETE) begin
+      entry0 = {1'b0, way0_dout[62:0]};
+      entry1 = {1'b0, way1_dout[62:0]};
     end
   end
 

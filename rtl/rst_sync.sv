@@ -11,7 +11,13 @@ module rst_sync (
   logic released;
 
   // Scan needs every internal reset under pad control, so test mode bypasses the synchronizer.
-  assign reset_n = test_mode ? test_rst_n : arst_n;
+  // Kit muxes keep each bypass a single glitch-free cell, so synthesis cannot fold rst_n into the reset trees.
+  sg13g2_mux2_2 u_clear_mux (
+    .A0(arst_n),
+    .A1(test_rst_n),
+    .S(test_mode),
+    .X(reset_n)
+  );
 
   sync_cell u_sync (
     .clk   (clk),
@@ -20,6 +26,11 @@ module rst_sync (
     .q     (released)
   );
 
-  assign rst_n_out = test_mode ? test_rst_n : released;
+  sg13g2_mux2_2 u_out_mux (
+    .A0(released),
+    .A1(test_rst_n),
+    .S(test_mode),
+    .X(rst_n_out)
+  );
 
 endmodule

@@ -1,3 +1,4 @@
+tests/models/kit_cells.sv
 rtl/pktbuf_pkg.sv
 rtl/sync_cell.sv
 rtl/rst_sync.sv

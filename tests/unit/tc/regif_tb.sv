@@ -439,7 +439,7 @@ module regif_tb;
     check("pcp_map[1]", 32'(pcp_map[1]), 32'h1);
     check("pcp_map[7]", 32'(pcp_map[7]), 32'h7);
     spi_write(16'h0013, 32'hFFFF_FFFD);
-    read_check("PORT_CFG[3]", 16'h0013, {16'h0, 8'((1 << NC) - 1), 8'h05});
+    read_check("PORT_CFG[3]", 16'h0013, {16'h0, 8'hFF, 8'h05});
     check("port_pcp[3]", 32'(port_pcp[3]), 32'h5);
     spi_write(16'h001D, 32'h8765_4321);
     read_check("WRR_WEIGHT[5]", 16'h001D, 32'h8765_4321 & ((NC == 8) ? 32'hFFFF_FFFF : (32'(1) << (4 * NC)) - 1));
