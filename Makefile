@@ -138,3 +138,19 @@ tool-versions:
 # OTHER TARGETS
 # Each part of the project keeps its targets in a make include of its own folder.
 -include $(filter-out flow/config.mk tools/tools.mk,$(sort $(wildcard */*.mk)))
+
+# CONTINUOUS INTEGRATION
+# The landing checks: sign-off's checks of the sources and bench with mutants, the reference model's tests, and the
+# flow through placement with its checks, the equivalence proof, the early sign-off and the floorplan targets.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+
+ci: ci-signoff ci-model flow-ci equiv-ci early check-floorplan
+
+ci-signoff:
+	signoff run signoff/pktbuf.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci
+
+ci-model:
+	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) -m pytest -q tests/test_ref_model.py
+
+.PHONY: ci ci-signoff ci-model

@@ -21,15 +21,17 @@ if {$pktbuf_mode ne "shift"} {
 # HELD WORDS
 # In shift both sides of every word crossing run on clk, and a held word's flops are plain scan flops.
 set word_hold {}
+set word_capture {}
 foreach request [get_cells {*.u_req_sync.meta$*}] {
   set word [string range [get_full_name $request] 0 [expr {[string last .u_req_sync. [get_full_name $request]] - 1}]]
   set word_hold [concat $word_hold [get_cells -quiet "$word.hold*"]]
+  set word_capture [concat $word_capture [get_cells -quiet "$word.dst_data*"]]
 }
 if {$pktbuf_mode ne "shift"} {
   # A cdc_word holds its data from the toggle until the acknowledge returns, so the destination reads it only once settled.
-  set_max_delay 8.0 -ignore_clock_latency -from $word_hold
+  set_max_delay 8.0 -ignore_clock_latency -from $word_hold -to $word_capture
   # The destination loads the word two synchronizer stages after it settles.
-  set_false_path -hold -from $word_hold
+  set_false_path -hold -from $word_hold -to $word_capture
 }
 
 # MEMORY TEST STATUS

@@ -99,4 +99,20 @@ module mdio_master (
     end
   end
 
+  // OUTPUT HOLD
+  // The constraints give MDC and MDIO four clk cycles to reach their pads (a multicycle path), which holds only if neither changes twice within four cycles.
+  a_mdc_holds: assert property (
+    @(posedge clk) disable iff (!rst_n)
+      !(mdc != $past(mdc)
+        && ($past(mdc) != $past(mdc, 2) || $past(mdc, 2) != $past(mdc, 3) || $past(mdc, 3) != $past(mdc, 4)))
+  ) else $error("mdio_master: MDC changed twice within four cycles");
+
+  a_mdio_holds: assert property (
+    @(posedge clk) disable iff (!rst_n)
+      !({mdio_out, mdio_oe} != $past({mdio_out, mdio_oe})
+        && ($past({mdio_out, mdio_oe}) != $past({mdio_out, mdio_oe}, 2)
+            || $past({mdio_out, mdio_oe}, 2) != $past({mdio_out, mdio_oe}, 3)
+            || $past({mdio_out, mdio_oe}, 3) != $past({mdio_out, mdio_oe}, 4)))
+  ) else $error("mdio_master: MDIO changed twice within four cycles");
+
 endmodule

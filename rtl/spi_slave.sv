@@ -141,4 +141,14 @@ module spi_slave (
 
   assign spi_miso_oe = selected;
 
+  // OUTPUT HOLD
+  // The constraints give MISO four clk cycles to reach the pad (a multicycle path), which holds only if it never changes twice within four cycles.
+  a_miso_holds: assert property (
+    @(posedge clk) disable iff (!rst_n)
+      !({spi_miso, spi_miso_oe} != $past({spi_miso, spi_miso_oe})
+        && ($past({spi_miso, spi_miso_oe}) != $past({spi_miso, spi_miso_oe}, 2)
+            || $past({spi_miso, spi_miso_oe}, 2) != $past({spi_miso, spi_miso_oe}, 3)
+            || $past({spi_miso, spi_miso_oe}, 3) != $past({spi_miso, spi_miso_oe}, 4)))
+  ) else $error("spi_slave: MISO changed twice within four cycles");
+
 endmodule
