@@ -7,9 +7,13 @@ MODEL_CC := cc -O2 -mcx16
 MODEL_PASS := qm_messages qm_pipeline
 MODEL_HAZARDS := no_dr6 no_dr7_cells no_dr7_entries messages_no_entry_check
 
-.PHONY: model model-pass model-hazards $(addprefix model-,$(MODEL_PASS) $(MODEL_HAZARDS))
+.PHONY: model model-tool model-pass model-hazards $(addprefix model-,$(MODEL_PASS) $(MODEL_HAZARDS))
 
-model: model-pass model-hazards
+model: model-tool model-pass model-hazards
+
+# The verifier comes from Debian's packages, so a new machine installs it on first use.
+model-tool:
+	@command -v $(RUMUR) >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 
 model-pass: $(addprefix model-,$(MODEL_PASS))
 
