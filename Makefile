@@ -6,7 +6,8 @@ include tools/tools.mk
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON ?= python3
 
-.PHONY: all synth floorplan place timing flow-ci equiv-ci early check-floorplan triage picture tool-versions FORCE
+.PHONY: all synth floorplan place cts grt route gds timing timing-cts timing-grt timing-route flow-ci equiv-ci early \
+	check-floorplan triage picture picture-routed tool-versions FORCE
 all: place
 
 # CONTENT STAMPS
@@ -44,11 +45,16 @@ LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(TOOL_THREADS)
 FLOORPLAN_SCRIPTS = flow/floorplan.py flow/floorplan.toml flow/pad_ring.tcl flow/keep.tcl flow/scan_swap.tcl \
-	flow/macros.tcl flow/mac_regions.tcl flow/rows.tcl flow/pdn.tcl flow/config.mk tools/tools.mk
+	flow/macros.tcl flow/mac_regions.tcl flow/rows.tcl flow/tracks.tcl flow/pdn.tcl flow/config.mk tools/tools.mk
 
 $(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST_FILES) $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS),))
 $(eval $(call content_stamp,global_place,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/scan_constraints.tcl,))
-$(eval $(call content_stamp,place,$(STAMPS)/global_place.sha flow/place_repair.tcl flow/place_legal_repair.tcl,))
+$(eval $(call content_stamp,place,$(STAMPS)/global_place.sha flow/open_channels.tcl flow/place_repair.tcl \
+	flow/place_legal_repair.tcl,))
+$(eval $(call content_stamp,cts,$(STAMPS)/place.sha flow/cts_repair.tcl flow/shift_mode.tcl,))
+$(eval $(call content_stamp,grt,$(STAMPS)/cts.sha flow/route_prepare.tcl flow/route_report.tcl,))
+$(eval $(call content_stamp,route,$(STAMPS)/grt.sha,))
+$(eval $(call content_stamp,gds,$(STAMPS)/route.sha flow/seal_ring.sh,))
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -67,6 +73,37 @@ place: $(RESULTS)/3_place.odb
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CLOCK TREES AND HOLD
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+
+# ROUTING
+# Global routing is judged on its own before the detailed route starts.
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# GDS
+# The kit's script draws the seal ring, which the merge places round the die.
+SEAL_RING = $(FLOW_BUILD)/seal_ring/sealring.gds
+gds: $(RESULTS)/6_final.gds
+
+$(SEAL_RING): $(STAMPS)/gds.sha
+	flow/seal_ring.sh $(DIE_AREA) $@
+
+# The final report runs without extraction, which stops at the pad nets there, and routed timing comes from
+# timing-route.
+$(RESULTS)/6_final.gds: $(STAMPS)/gds.sha $(RESULTS)/5_route.odb $(SEAL_RING)
+	$(ORFS) SEAL_GDS=$(SEAL_RING) RCX_RULES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # CI CHECKS OF THE FLOW
 # Global placement must leave no unconstrained endpoint, no constraint that matches nothing, no illegal macro
@@ -108,6 +145,15 @@ $(FLOW_BUILD)/pktbuf_placed.png: $(FLOW_BUILD)/pktbuf_placed.def
 	PICTURE_DEF=$< PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAMS="$(SRAMS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
+# A picture of the routed layout, from its own DEF.
+$(FLOW_BUILD)/pktbuf_routed.def: $(RESULTS)/5_route.odb
+	CHECK_DB=$< CHECK_DEF=$@ $(LAYOUT_RUN) flow/write_def.tcl > $(FLOW_BUILD)/write_def_routed.log 2>&1 || { tail -20 $(FLOW_BUILD)/write_def_routed.log; exit 1; }
+
+picture-routed: $(FLOW_BUILD)/pktbuf_routed.png
+$(FLOW_BUILD)/pktbuf_routed.png: $(FLOW_BUILD)/pktbuf_routed.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAMS="$(SRAMS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture_routed.log 2>&1
+
 early: $(FLOW_BUILD)/pktbuf_placed.def
 	signoff run signoff/pktbuf.toml --early $< --out build/signoff-early
 
@@ -128,6 +174,27 @@ $(TIMING_DIR)/%.rpt: $(RESULTS)/3_place.odb $(CONSTRAINTS)
 	  SRAMS="$(SRAMS)" $(LAYOUT_RUN) flow/timing.tcl > $(TIMING_DIR)/$*.log 2>&1 || { tail -20 $(TIMING_DIR)/$*.log; exit 1; }
 	grep -E '^(wns|tns|worst slack)' $(TIMING_DIR)/$*.log
 
+# TIMING OF LATER STAGES
+# Each mode and corner is timed in a session of its own, with the parasitics that the stage has.
+STAGE_MODES = func shift mbist
+define stage_timing
+$(TIMING_DIR)/$(1)/$(2)_$(3).log: $(4) $(CONSTRAINTS) flow/stage_timing.tcl
+	@mkdir -p $$(@D)
+	CHECK_DB=$(4) CHECK_MODE=$(2) CHECK_CORNER=$(3) STAGE_PARASITICS=$(5) TIMING_OUT=$$(@D) PROJECT=$(PROJECT) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAMS="$(SRAMS)" $(LAYOUT_RUN) flow/stage_timing.tcl \
+	  > $$@.part 2>&1 || { tail -20 $$@.part; exit 1; }
+	mv $$@.part $$@
+	grep -E '^(slack|tree|lead)' $$@
+endef
+stage_logs = $(foreach mode,$(STAGE_MODES),$(foreach corner,$(CORNERS),$(TIMING_DIR)/$(1)/$(mode)_$(corner).log))
+$(foreach mode,$(STAGE_MODES),$(foreach corner,$(CORNERS),\
+  $(eval $(call stage_timing,cts,$(mode),$(corner),$(RESULTS)/4_cts.odb,placement))\
+  $(eval $(call stage_timing,grt,$(mode),$(corner),$(RESULTS)/5_1_grt.odb,global_routing))\
+  $(eval $(call stage_timing,route,$(mode),$(corner),$(RESULTS)/5_route.odb,extracted))))
+timing-cts: $(call stage_logs,cts)
+timing-grt: $(call stage_logs,grt)
+timing-route: $(call stage_logs,route)
+
 TIMING_REPORTS ?= $(foreach m,$(TIMING_MODES),$(TIMING_DIR)/$(m).rpt)
 triage: $(TIMING_REPORTS)
 	$(PYTHON) flow/triage.py $(TIMING_REPORTS)
@@ -142,7 +209,7 @@ tool-versions:
 # CONTINUOUS INTEGRATION
 # The landing checks: sign-off's checks of the sources and bench with mutants, the reference model's tests, and the
 # flow through placement with its checks, the equivalence proof, the early sign-off and the floorplan targets.
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-signoff ci-model flow-ci equiv-ci early check-floorplan
 

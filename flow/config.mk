@@ -35,7 +35,10 @@ export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros.tcl
 # The floorplan keeps cells off the macros itself, and the channels must stay open for the bank registers.
 export MACRO_PLACE_HALO = 0 0
 export MAC_REGION_DEPTH = 220
+# Density that global placement may reach in the bank channels, in percent.
+export CHANNEL_DENSITY = 15
 export TAPCELL_TCL = $(PROJECT)/flow/rows.tcl
+export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl
 export DONT_BUFFER_PORTS = 1
 export DONT_USE_CELLS += sg13g2_IOPad*
@@ -47,11 +50,28 @@ export SCAN_BALANCE = 0.05
 # PLACE
 # The pad ring places every terminal, so the first global placement is the timing-driven one, and the chains follow it.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(PROJECT)/flow/scan_constraints.tcl
+export PRE_RESIZE_TCL = $(PROJECT)/flow/open_channels.tcl
 export POST_RESIZE_TCL = $(PROJECT)/flow/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/scan_constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_legal_repair.tcl
 
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the clock nets too. Timing is repaired in the hook, once the constraints
+# are read again behind the tree.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT)/flow/scan_constraints.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/cts_repair.tcl
+# Hold into the SRAMs needs a margin of 0.1 ns.
+export HOLD_SLACK_MARGIN = 0.1
+
 # ROUTE
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route_report.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# Decap cells break M1.b beside the rails, so the rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

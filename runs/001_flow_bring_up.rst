@@ -6,10 +6,7 @@ The flow was first run on a debug core: the real pad top, the real SRAM wrappers
 Cause and fix
 -------------
 
-* The scan swap makes a new instance for each flop, since a scan twin has two more pins than the plain flop. The timer then dropped every exception that named the old pins::
-
-    [WARNING STA-3294] set_max_delay -to {... u_req_sync.meta$_DFF_PP0_/D ...} is dropped: pin ... is gone
-    [WARNING STA-3471] exceptions do not carry over to the new instance ...hold[0]$_DFFE_PP0P_
+* The scan swap makes a new instance for each flop, since a scan twin has two more pins than the plain flop. The timer then dropped every exception that named the old pins, with a warning for each (``tools/logs/scan_swap_dropped_exceptions.txt``).
 
   The swap now reads the constraints again once the twins are in.
 

@@ -17,8 +17,4 @@ The flipped bank gave::
     FAIL u_core.u_bank0.u_macro orientation: R0 against MX
     check-floorplan: 96 passed, 1 failed
 
-``check_log.py`` was run on the log of a session that named a pin and an instance that do not exist and set a bound on an empty list. It failed with three faults::
-
-    constraint: [WARNING STA-0363] pin 'nothing_here/X' not found.
-    constraint: [WARNING STA-0349] instance 'nothing*' not found.
-    constraint: [WARNING STA-0473] set_max_delay does nothing: one of its lists is empty.
+``check_log.py`` was run on the log of a session that named a pin and an instance that do not exist and set a bound on an empty list. It failed with three faults, one for each line of the tool's warnings (``tools/logs/check_log_bad_input.txt``).

@@ -10,3 +10,8 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 005,pktbuf,placement,0.000,0.000,-0.604,0.095,,2840811,MAC regions and REF_CLK chain starts; worst +0.041
 007,pktbuf,placement,-1.962,-13.298,,0.096,,,density 0.60; one repair; legalization moved cells 400 um
 007,pktbuf,placement,0.000,0.000,-0.655,0.096,,2837535,density 0.65; second repair after legalization; worst +0.783
+011,pktbuf,clock tree,0.967,0.000,0.100,,,2879173,placement of run 007; 496 hold cells; clk skew 0.445 slow; SRAM leads 0.23 to 0.35 slow
+012,pktbuf,global route,,,,52544,,,channels filled by placement; adjustments 0.65/0.5/0.15; router gave up
+012,pktbuf,clock tree,0.520,0.000,0.100,,,2876348,channel density 15%; 542 hold cells; clk skew 0.244 slow; SRAM leads -0.06 to 0.18 slow
+012,pktbuf,global route,-0.106,-0.136,-0.040,0,,2927565,channel density 15%; adjustments 0; 100 rounds
+013,pktbuf,detailed route,-0.556,-0.868,-0.005,0,0,2927636,extracted without pad nets; 0 antenna faults; GDS with seal ring
