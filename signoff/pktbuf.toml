@@ -1,9 +1,12 @@
 include = "signoff/pktbuf.limits.toml"
 design = "design.json"
 
+patience = 2
+
 [files]
 synth = "build/flow/synth/pktbuf.v"
-def = "build/flow/pktbuf_placed.def"
+def = "build/flow/orfs/results/ihp-sg13g2/pktbuf/base/6_final.def"
+gds = "build/flow/orfs/results/ihp-sg13g2/pktbuf/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -44,6 +47,20 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The kit's bond pad is metal only and ships no timing view or model: these stand in, with no arcs and no logic.
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.v"]
+
+# PLATFORM
+# The kit's cells with its I/O cells, which the pad ring uses.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
 
 # POWER
 [power]
