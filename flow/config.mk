@@ -24,9 +24,11 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 # The die and core follow from the pad ring: seal ring 70, bond pad 70, pad 180 and a ring gap of 40 um a side.
-# The core's lower and upper edges lie on the 3.78 um row grid of the die, 570 rows in all.
-export DIE_AREA = 0 0 2880 2880
-export CORE_AREA = 360 362.88 2520 2517.48
+# The core's lower and upper edges lie on the 3.78 um row grid of the die, and its sides on the 0.48 um site grid.
+# The core holds the routed cell area of the trial layout (1.108 mm2 of cells, 1.820 mm2 of SRAMs) at 55.3%,
+# under the planned 56%: 2,304 x 2,298.24 um (608 rows), in a die of 3,024 um a side.
+export DIE_AREA = 0 0 3024 3024
+export CORE_AREA = 360 362.88 2664 2661.12
 export FLOORPLAN_OUT = $(FLOW_BUILD)/floorplan
 export FOOTPRINT_TCL = $(PROJECT)/flow/pad_ring.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/keep.tcl

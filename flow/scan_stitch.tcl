@@ -216,14 +216,15 @@ for {set k 0} {$k < $chain_count} {incr k} {
     lassign $flop inst angle x y tree
     if {$previous_tree eq "ref" && $tree eq "core"} {
       # A lock-up latch on the REF_CLK tree hands the chain to the core tree half a cycle later.
+      # Each net is named apart from its cell, since a Verilog netlist can't hold a net and a cell of one name.
       set latch [odb::dbInst_create $block $latch_master "u_core.scan_lockup_$k"]
       set tie [odb::dbInst_create $block $tie_master "u_core.scan_tie_$k"]
-      set tie_net [odb::dbNet_create $block "u_core.scan_tie_$k"]
+      set tie_net [odb::dbNet_create $block "u_core.scan_tie_hi_$k"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $previous
       [$latch findITerm GATE_N] connect $previous_clock
-      set latch_net [odb::dbNet_create $block "u_core.scan_lockup_$k"]
+      set latch_net [odb::dbNet_create $block "u_core.scan_lockup_q_$k"]
       [$latch findITerm Q] connect $latch_net
       # The latch stands by the core flop, so that the crossing's bound covers a short wire.
       foreach cell [list $latch $tie] {
