@@ -51,7 +51,7 @@ $(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST_FILES) $(CONSTRAINTS) $(FL
 $(eval $(call content_stamp,global_place,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/scan_constraints.tcl,))
 $(eval $(call content_stamp,place,$(STAMPS)/global_place.sha flow/open_channels.tcl flow/place_repair.tcl \
 	flow/place_legal_repair.tcl,))
-$(eval $(call content_stamp,cts,$(STAMPS)/place.sha flow/cts_repair.tcl flow/shift_mode.tcl,))
+$(eval $(call content_stamp,cts,$(STAMPS)/place.sha flow/cts_repair.tcl flow/sram_clock_lead.tcl flow/shift_mode.tcl,))
 $(eval $(call content_stamp,grt,$(STAMPS)/cts.sha flow/route_prepare.tcl flow/route_report.tcl,))
 $(eval $(call content_stamp,route,$(STAMPS)/grt.sha,))
 $(eval $(call content_stamp,gds,$(STAMPS)/route.sha flow/seal_ring.sh,))

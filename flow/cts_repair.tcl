@@ -9,6 +9,10 @@ source $::env(PROJECT)/flow/shift_mode.tcl
 estimate_parasitics -placement
 puts "tree built: setup [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]]"
 
+# SRAM CLOCK LEAD
+source $::env(PROJECT)/flow/sram_clock_lead.tcl
+puts "SRAM clocks led: setup [format %.3f [sta::worst_slack -max]], hold [format %.3f [sta::worst_slack -min]]"
+
 # SETUP REPAIR
 repair_timing_helper -setup
 

@@ -204,9 +204,13 @@ def main():
             continue
         leads = [t - arrival[memory_pin] for t in times]
         lead = statistics.mean(leads)
-        judge(LEAD_NS[0] <= lead <= LEAD_NS[1],
+        # The lead is the slow corner's read budget (design review, DR8), and the tree's delays shrink by about
+        # half at the fast corner: there the SRAM must still lead, by no more than the upper limit.
+        low = LEAD_NS[0] if args.corner == "slow" else 0.0
+        judge(low < lead <= LEAD_NS[1] if low == 0.0 else low <= lead <= LEAD_NS[1],
               f"{plain(inst.getName())}: clock leads its {len(times)} interface registers by {lead:.3f} ns "
-              f"(from {min(leads):.3f} to {max(leads):.3f}), limits {LEAD_NS[0]} to {LEAD_NS[1]} ns ({args.corner})")
+              f"(from {min(leads):.3f} to {max(leads):.3f}), limits {low} to {LEAD_NS[1]} ns ({args.corner})")
+        print(f"FIGURE sram_lead_{args.corner}_{plain(inst.getName())}_ns {lead:.3f}")
 
     finish()
 
