@@ -126,6 +126,26 @@ def chain_ends(netlist):
     return ends
 
 
+def reaches_chain(netlist, buffer, end_mux):
+    """Whether a chain pin lies behind this buffer or inverter, through buffers and inverters alone."""
+    work = [buffer]
+    seen = set()
+    while work:
+        instance = work.pop()
+        if instance in seen:
+            continue
+        seen.add(instance)
+        pins = netlist.cells[instance][1]
+        for load, pin in netlist.loads.get(pins.get("Y", pins.get("X")), []):
+            cell = netlist.cells[load][0]
+            if (SCAN_FLOP.match(cell) and pin == "SCD") or (LOCKUP_LATCH.match(cell) and pin == "D") or \
+                    (load == end_mux and pin == "A1"):
+                return True
+            if (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A":
+                work.append(load)
+    return False
+
+
 def follow(netlist, k, start, end_mux):
     members = []
     latches = 0
@@ -151,7 +171,11 @@ def follow(netlist, k, start, end_mux):
         if len(chain_steps) > 1:
             raise ValueError(f"chain {k} branches at net {net}: " + ", ".join(s[1] for s in chain_steps))
         if not chain_steps:
+            # Repair may split the chain's net into buffer and inverter branches that also feed logic: the chain
+            # goes on along the one branch that reaches a chain pin.
             buffers = [step for step in steps if step[0] == "buffer"]
+            if len(buffers) > 1:
+                buffers = [step for step in buffers if reaches_chain(netlist, step[1], end_mux)]
             if len(buffers) != 1:
                 raise ValueError(f"chain {k} stops at net {net} after {len(members)} flops")
             chain_steps = buffers
