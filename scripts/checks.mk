@@ -72,7 +72,7 @@ check-utilization:
 
 # CLOCK TREE
 # Insertion and skew of the core clock over every sink, SRAM clock pins included, and each SRAM's lead on its
-# interface registers, at the slow and the fast corner.
+# interface registers, at the slow and the fast corner. CORNER in the SPEF's path stands for each corner.
 CLOCKS_BUILD = $(CHECKS_BUILD)/clocks
 CLOCK_CORNERS = slow fast
 
@@ -80,6 +80,20 @@ check-clocks:
 	rm -rf $(CLOCKS_BUILD) && mkdir -p $(CLOCKS_BUILD)
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	  $(PYTHON) scripts/run_check.py --timeout 600 --log $(CLOCKS_BUILD)/$$corner.log -- openroad -python -exit \
-	    -threads $(CHECK_THREADS) scripts/clock_tree.py --def "$(DEF)" --spef "$(SPEF)" --corner $$corner \
+	    -threads $(CHECK_THREADS) scripts/clock_tree.py --def "$(DEF)" --spef "$(subst CORNER,$$corner,$(SPEF))" --corner $$corner \
 	    --platform $(PLATFORM_DIR) --sram-dir $(SRAM_DIR) --srams "$(SRAMS)" || status=1; \
 	done; exit $$status
+
+# IR DROP MAPS
+# IR_DIR names the ir folder of a sign-off run. IR_TOP_MV fixes the colour bar's top so that two workloads
+# can share one scale.
+.PHONY: ir-maps
+IR_DIR ?=
+IR_MAP_OUT ?= $(CURDIR)/build/irmap
+IR_SCALE ?= 1.25
+IR_TOP_MV ?=
+
+ir-maps:
+	@test -n "$(IR_DIR)" || { echo "IR_DIR must name the ir folder of a sign-off run"; exit 1; }
+	$(PYTHON) scripts/ir_map.py $(IR_DIR) --out-dir $(IR_MAP_OUT) --summary $(IR_MAP_OUT)/summary.tsv \
+	  --scale $(IR_SCALE) --die $(DIE_AREA) $(if $(IR_TOP_MV),--top-mv $(IR_TOP_MV))
