@@ -6,17 +6,18 @@ include tools/tools.mk
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON ?= python3
 
-.PHONY: all synth floorplan place cts grt route gds timing timing-cts timing-grt timing-route flow-ci equiv-ci early \
+.PHONY: all synth floorplan place cts grt route gds eco final signoff timing timing-cts timing-grt timing-route timing-final flow-ci equiv-ci early \
 	check-floorplan triage picture picture-routed tool-versions FORCE
 all: place
 
 # CONTENT STAMPS
-# A stamp is rewritten only when the content of its inputs changes, so a stage reruns only then.
+# A stamp is rewritten only when the content of its inputs changes, so a stage reruns only then. Paths count
+# from the build folder or the project, so a build folder can be moved.
 STAMPS = $(FLOW_BUILD)/stamps
 define content_stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@{ sha256sum $(2) | sed 's| $(FLOW_BUILD)/| |; s| $(PROJECT)/| |'; echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
 endef
 
@@ -105,6 +106,36 @@ $(SEAL_RING): $(STAMPS)/gds.sha
 $(RESULTS)/6_final.gds: $(STAMPS)/gds.sha $(RESULTS)/5_route.odb $(SEAL_RING)
 	$(ORFS) SEAL_GDS=$(SEAL_RING) RCX_RULES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# ECO ON THE ROUTED LAYOUT
+# The last misses are repaired on a copy of the routed database, in a flow variant of its own from which the GDS
+# is written. Each round judges one corner in one mode, as sign-off does: setup, slew and hold at the slow
+# corner, then hold at the fast corner, in the functional and then the shift constraints.
+ECO_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+ECO_DIR = $(FLOW_BUILD)/eco
+ECO_ROUNDS = slow_func slow_shift fast_func fast_shift
+$(eval $(call content_stamp,eco,$(STAMPS)/route.sha flow/eco.tcl flow/corner_spef.tcl $(CONSTRAINTS),$(ECO_ROUNDS)))
+$(eval $(call content_stamp,eco_gds,$(STAMPS)/eco.sha flow/seal_ring.sh,))
+
+eco: $(ECO_RESULTS)/5_route.odb
+final: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco.sha $(RESULTS)/5_route.odb
+	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR) $(ECO_RESULTS)
+	@start=$(RESULTS)/5_route.odb; for round in $(ECO_ROUNDS); do \
+	  mkdir -p $(ECO_DIR)/$$round; \
+	  echo "ECO round $$round"; \
+	  ECO_IN=$$start ECO_OUT=$(ECO_DIR)/$$round/eco.odb ECO_CORNER=$${round%_*} ECO_MODE=$${round#*_} \
+	    ECO_REPORTS=$(ECO_DIR)/$$round PROJECT=$(PROJECT) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    SRAMS="$(SRAMS)" $(LAYOUT_RUN) flow/eco.tcl > $(ECO_DIR)/$$round/eco.log 2>&1 || \
+	    { tail -20 $(ECO_DIR)/$$round/eco.log; exit 1; }; \
+	  grep -E '^(before the ECO|after the ECO)|FLW-0930' $(ECO_DIR)/$$round/eco.log; \
+	  start=$(ECO_DIR)/$$round/eco.odb; \
+	done; cp $$start $@
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco_gds.sha $(ECO_RESULTS)/5_route.odb $(SEAL_RING)
+	$(ORFS) FLOW_VARIANT=eco SEAL_GDS=$(SEAL_RING) RCX_RULES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # CI CHECKS OF THE FLOW
 # Global placement must leave no unconstrained endpoint, no constraint that matches nothing, no illegal macro
 # and no supply pin off its net.
@@ -178,7 +209,7 @@ $(TIMING_DIR)/%.rpt: $(RESULTS)/3_place.odb $(CONSTRAINTS)
 # Each mode and corner is timed in a session of its own, with the parasitics that the stage has.
 STAGE_MODES = func shift mbist
 define stage_timing
-$(TIMING_DIR)/$(1)/$(2)_$(3).log: $(4) $(CONSTRAINTS) flow/stage_timing.tcl
+$(TIMING_DIR)/$(1)/$(2)_$(3).log: $(4) $(CONSTRAINTS) flow/stage_timing.tcl flow/corner_spef.tcl
 	@mkdir -p $$(@D)
 	CHECK_DB=$(4) CHECK_MODE=$(2) CHECK_CORNER=$(3) STAGE_PARASITICS=$(5) TIMING_OUT=$$(@D) PROJECT=$(PROJECT) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAMS="$(SRAMS)" $(LAYOUT_RUN) flow/stage_timing.tcl \
@@ -190,10 +221,12 @@ stage_logs = $(foreach mode,$(STAGE_MODES),$(foreach corner,$(CORNERS),$(TIMING_
 $(foreach mode,$(STAGE_MODES),$(foreach corner,$(CORNERS),\
   $(eval $(call stage_timing,cts,$(mode),$(corner),$(RESULTS)/4_cts.odb,placement))\
   $(eval $(call stage_timing,grt,$(mode),$(corner),$(RESULTS)/5_1_grt.odb,global_routing))\
-  $(eval $(call stage_timing,route,$(mode),$(corner),$(RESULTS)/5_route.odb,extracted))))
+  $(eval $(call stage_timing,route,$(mode),$(corner),$(RESULTS)/5_route.odb,extracted))\
+  $(eval $(call stage_timing,final,$(mode),$(corner),$(ECO_RESULTS)/6_final.odb,extracted))))
 timing-cts: $(call stage_logs,cts)
 timing-grt: $(call stage_logs,grt)
 timing-route: $(call stage_logs,route)
+timing-final: $(call stage_logs,final)
 
 TIMING_REPORTS ?= $(foreach m,$(TIMING_MODES),$(TIMING_DIR)/$(m).rpt)
 triage: $(TIMING_REPORTS)
@@ -205,6 +238,25 @@ tool-versions:
 # OTHER TARGETS
 # Each part of the project keeps its targets in a make include of its own folder.
 -include $(filter-out flow/config.mk tools/tools.mk,$(sort $(wildcard */*.mk)))
+
+# SIGN-OFF
+# The layout is rebuilt to its final GDS, the sign-off command judges it, with power and drop of the lighter
+# workload in a run of their own, and the own checks run on the final layout and netlist. Every step runs, and
+# the target fails if any of them failed.
+FINAL_DEF = $(ECO_RESULTS)/6_final.def
+FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+OWN_CHECKS = check-utilization check-clocks check-latency check-xprop check-scan check-bist
+
+POWER_OTHER = -D workload=workload -D power_mode=func -D power_from=window_start_ns -D power_to=window_end_ns
+
+signoff: final timing-final
+	@status=0; signoff run signoff/pktbuf.toml || status=1; \
+	signoff run signoff/pktbuf.toml --only power,ir $(POWER_OTHER) --out build/signoff-workload || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check DEF=$(FINAL_DEF) SPEF=$(TIMING_DIR)/final/pktbuf_CORNER.spef \
+	    NETLIST=$(FINAL_NETLIST) || { status=1; echo "FAILED $$check"; }; \
+	done; exit $$status
 
 # CONTINUOUS INTEGRATION
 # The landing checks: sign-off's checks of the sources and bench with mutants, the reference model's tests, and the

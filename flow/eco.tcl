@@ -71,9 +71,8 @@ foreach inst $kept_cells {
 }
 if {$corner eq "slow"} {
   repair_timing -setup -setup_margin 0.03 -skip_pin_swap
-} else {
-  repair_timing -hold -hold_margin 0.03
 }
+repair_timing -hold -hold_margin 0.03
 report_state "repaired, before legalization"
 
 # LEGALIZATION

@@ -32,3 +32,30 @@ connect_by_abutment
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 place_io_terminals */pad
 remove_io_rows
+
+# PORT PINS
+# Each signal port keeps one pin, the Metal5 of its bond pad: the router's checker takes one pin a port, and the
+# signal layers end at Metal5. The bond wire lands on the TopMetal2 of the same pad.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set bond NULL
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::env(IO_BONDPAD_NAME)} {
+      set bond [$iterm getInst]
+    }
+  }
+  if {$bond eq "NULL"} {
+    utl::error FLW 903 "port [$bterm getName] has no bond pad"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set box [$bond getBBox]
+  odb::dbBox_create $bpin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $bpin setPlacementStatus FIRM
+}

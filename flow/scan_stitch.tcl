@@ -190,6 +190,24 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set members_k [lindex $members $k]
   set ref_part [serpentine [lmap f $members_k {expr {[lindex $f 4] eq "ref" ? $f : [continue]}}] 0]
   set core_part [serpentine [lmap f $members_k {expr {[lindex $f 4] eq "core" ? $f : [continue]}}] 1]
+
+  # The lock-up latch is a plain load in functional mode, so the last REF_CLK flop before it must not be the
+  # first stage of a synchronizer either.
+  if {[llength $core_part] > 0 && [llength $ref_part] > 0} {
+    set last [expr {[llength $ref_part] - 1}]
+    set swap_with $last
+    while {$swap_with >= 0 && [string match {*.meta$*} [[lindex $ref_part $swap_with 0] getName]]} {
+      incr swap_with -1
+    }
+    if {$swap_with < 0} {
+      utl::error FLW 927 "the REF_CLK part of chain $k holds only synchronizer first stages"
+    }
+    if {$swap_with != $last} {
+      set moved [lindex $ref_part $swap_with]
+      set ref_part [lreplace $ref_part $swap_with $swap_with]
+      lappend ref_part $moved
+    }
+  }
   set order [concat $ref_part $core_part]
 
   # A chain must not end on the first stage of a synchronizer.

@@ -7,12 +7,14 @@
 # lead from the tree itself is nearer the target keeps its pins where they are.
 # Sourced from the tree stage's hook, once the constraints are read and the clocks propagated.
 
-set ::lead_target 0.27
+set ::lead_target 0.26
 set ::lead_window {0.20 0.40}
 set ::lead_levels 5
-set ::lead_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-# Trials are ranked by their distance from this inner window first, then from the target.
-set ::lead_inner {0.23 0.37}
+# Weaker buffers led by 0.1 ns less once routed, so only these are tried.
+set ::lead_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+# Trials are ranked by their distance from this inner window first, then from the target. The window is narrow
+# because the lead adds to the skew over all sinks, whose limit is 0.6 ns.
+set ::lead_inner {0.22 0.31}
 set ::lead_clock_pins {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
 set ::lead_row_um 3.78
 
@@ -186,8 +188,9 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
   set before [expr {$mean - [::lead_arrival $a_clk]}]
-  set branches [::lead_branches $a_clk]
-  if {[llength $branches] == 0} {
+  # The pins' own net comes first: a buffer there lessens a lead that the tree made too large.
+  set branches [concat [list [$a_clk getNet]] [::lead_branches $a_clk]]
+  if {[llength $branches] == 1} {
     error "[$macro getName]: no tree branch above its clock pin"
   }
 
@@ -222,7 +225,7 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 
   # TRIALS
   set best ""
-  set level 0
+  set level -1
   foreach branch $branches {
     incr level
     # Liberty's fanout limit of 8 holds on the tree too.
