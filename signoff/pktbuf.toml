@@ -3,10 +3,19 @@ design = "design.json"
 
 patience = 2
 
+# The signed-off power workload is the heavier of the two: every SRAM under BIST at once (76.4 mW on the
+# layout before the last one, against 70.9 mW for broadcast frames on all eight ports). The other is run with
+# -D workload=workload -D power_mode=func -D power_from=window_start_ns -D power_to=window_end_ns.
+[vars]
+workload = "mbist"
+power_mode = "mbist"
+power_from = "mbist_start_ns"
+power_to = "mbist_end_ns"
+
 [files]
 synth = "build/flow/synth/pktbuf.v"
-def = "build/flow/orfs/results/ihp-sg13g2/pktbuf/base/6_final.def"
-gds = "build/flow/orfs/results/ihp-sg13g2/pktbuf/base/6_final.gds"
+def = "build/flow/orfs/results/ihp-sg13g2/pktbuf/eco/6_final.def"
+gds = "build/flow/orfs/results/ihp-sg13g2/pktbuf/eco/6_final.gds"
 
 # MODES
 [[mode]]
@@ -63,8 +72,12 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
 
 # POWER
+# Power is taken over the march, or over the traffic window, without the reset and the list sweep before it.
 [power]
-workload = "test=workload"
+workload = "test=$workload"
+mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # PORT BUDGETS
 # RMII keeps its locked budgets in func and mbist. In shift the tester times every RMII pin against clk.
@@ -103,6 +116,48 @@ load_ff = 10000
 [[timing.macro_pin]]
 name = ["u_pad_rmii_txd_*/pad", "u_pad_rmii_tx_en_*/pad", "u_pad_mdc/pad", "u_pad_mdio/pad", "u_pad_spi_miso/pad", "u_pad_tdo/pad"]
 reason = "a 10 pF board load on each output pad, inside the range of its delay tables"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sck", "spi_mosi", "spi_cs_n", "mdio"]
+to = ["u_core.u_spi.u_sck_sync.meta", "u_core.u_spi.u_mosi_sync.meta", "u_core.u_spi.u_cs_sync.meta",
+      "u_core.u_mdio.u_mdio_sync.meta"]
+reason = "SPI and MDIO pins are asynchronous to every clock and each enters through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_port[*].u_mac.u_rx_cdc.request", "u_core.g_port[*].u_mac.u_rx_cdc.acknowledge",
+        "u_core.g_port[*].u_mac.u_tx_cdc.request", "u_core.g_port[*].u_mac.u_tx_cdc.acknowledge",
+        "u_core.u_mbist.busy", "u_core.u_mbist.done", "u_core.u_tap.mbist_run"]
+reason = "request and acknowledge toggles of the MAC word crossings between REF_CLK and the core clock, and the memory test's run, busy and done levels between TCK and the core clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_port[*].u_mac.u_rx_cdc.hold", "u_core.g_port[*].u_mac.u_tx_cdc.hold"]
+to = ["u_core.g_port[*].u_mac.u_rx_cdc.dst_data", "u_core.g_port[*].u_mac.u_tx_cdc.dst_data"]
+reason = "a held word is loaded on the destination side only after its request toggle has passed the synchronizer, and stays unchanged until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist.fail_status"]
+to = ["u_core.u_tap.dr_shift"]
+reason = "the TAP captures the memory test's fail bits only while the synchronized done says that they hold still"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the chip reset is asserted asynchronously and released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_csr.port_rst_req"]
+reason = "a port reset from the register file clears the REF_CLK side of its MAC through that side's own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "TRST* resets the TAP controller and its synchronizers asynchronously, and is released while TCK is held, as IEEE 1149.1 requires of the board"
 
 # SCAN
 [[inserted]]
