@@ -7,7 +7,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON ?= python3
 
 .PHONY: all synth floorplan place cts grt route gds eco final signoff timing timing-cts timing-grt timing-route timing-final flow-ci equiv-ci early \
-	check-floorplan triage picture picture-routed tool-versions FORCE
+	check-floorplan triage picture picture-routed picture-final figure-final tool-versions FORCE
 all: place
 
 # CONTENT STAMPS
@@ -113,7 +113,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.sha $(RESULTS)/5_route.odb $(SEAL_RING)
 ECO_RESULTS = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
 ECO_DIR = $(FLOW_BUILD)/eco
 ECO_ROUNDS = slow_func slow_shift fast_func fast_shift
-$(eval $(call content_stamp,eco,$(STAMPS)/route.sha flow/eco.tcl flow/corner_spef.tcl $(CONSTRAINTS),$(ECO_ROUNDS)))
+$(eval $(call content_stamp,eco,$(STAMPS)/route.sha flow/eco.tcl flow/clock_eco.tcl flow/corner_spef.tcl $(CONSTRAINTS),$(ECO_ROUNDS)))
 $(eval $(call content_stamp,eco_gds,$(STAMPS)/eco.sha flow/seal_ring.sh,))
 
 eco: $(ECO_RESULTS)/5_route.odb
@@ -135,6 +135,10 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco.sha $(RESULTS)/5_route.odb
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco_gds.sha $(ECO_RESULTS)/5_route.odb $(SEAL_RING)
 	$(ORFS) FLOW_VARIANT=eco SEAL_GDS=$(SEAL_RING) RCX_RULES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# The final database, DEF and netlist are written with the GDS.
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.gds
+	@test -f $@
 
 # CI CHECKS OF THE FLOW
 # Global placement must leave no unconstrained endpoint, no constraint that matches nothing, no illegal macro
@@ -184,6 +188,18 @@ picture-routed: $(FLOW_BUILD)/pktbuf_routed.png
 $(FLOW_BUILD)/pktbuf_routed.png: $(FLOW_BUILD)/pktbuf_routed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAMS="$(SRAMS)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture_routed.log 2>&1
+
+# A picture of the final layout, from the DEF that sign-off reads.
+picture-final: $(FLOW_BUILD)/pktbuf_final.png
+$(FLOW_BUILD)/pktbuf_final.png: $(ECO_RESULTS)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAMS="$(SRAMS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture_final.log 2>&1
+
+# The README's picture of the final layout, at 4 um a pixel.
+figure-final: $(ECO_RESULTS)/6_final.def flow/picture.tcl
+	PICTURE_UM_PER_PIXEL=4.0 PICTURE_DEF=$< PICTURE_PNG=doc/figures/pktbuf_final.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SRAM_DIR=$(SRAM_DIR) SRAMS="$(SRAMS)" QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
+	  > $(FLOW_BUILD)/figure_final.log 2>&1
 
 early: $(FLOW_BUILD)/pktbuf_placed.def
 	signoff run signoff/pktbuf.toml --early $< --out build/signoff-early

@@ -15,7 +15,8 @@ proc scale_last {line factor} {
 proc write_corner_spef {raw_file spef_file corner} {
   set cap_factor [dict get {slow 1.12 fast 0.88} $corner]
   set raw [open $raw_file]
-  set kept [open $spef_file.part w]
+  set part $spef_file.[pid].part
+  set kept [open $part w]
   set net_lines {}
   set in_caps 0
   while {[gets $raw line] >= 0} {
@@ -43,5 +44,5 @@ proc write_corner_spef {raw_file spef_file corner} {
   }
   close $raw
   close $kept
-  file rename -force $spef_file.part $spef_file
+  file rename -force $part $spef_file
 }

@@ -58,6 +58,9 @@ foreach net [$block getNets] {
 # nets slow, so they are free for the slew repair alone. Names and pins stay as they are.
 remove_fillers
 global_route -start_incremental
+if {$corner eq "slow" && $mode eq "func"} {
+  source $::env(PROJECT)/flow/clock_eco.tcl
+}
 set kept_cells {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch] && ![string match sg13g2_IOPad* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {

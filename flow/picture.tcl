@@ -6,4 +6,4 @@ foreach sram $::env(SRAMS) {
   read_lef $::env(SRAM_DIR)/lef/$sram.lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 2.0 $::env(PICTURE_PNG)
+save_image -resolution [expr {[info exists ::env(PICTURE_UM_PER_PIXEL)] ? $::env(PICTURE_UM_PER_PIXEL) : 2.0}] $::env(PICTURE_PNG)

@@ -27,11 +27,12 @@ if {$parasitics eq "extracted"} {
   if {![file exists $spef]} {
     set extract_args [expr {[info exists ::env(EXTRACT_ARGS)] ? $::env(EXTRACT_ARGS) : ""}]
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
-    write_spef $spef.raw
-
+    # Modes of one corner may run side by side, so each writes its own raw file.
+    set raw $spef.[pid].raw
+    write_spef $raw
     source $::env(PROJECT)/flow/corner_spef.tcl
-    write_corner_spef $spef.raw $spef $corner
-    file delete $spef.raw
+    write_corner_spef $raw $spef $corner
+    file delete $raw
   }
   read_spef $spef
 } else {
