@@ -140,7 +140,7 @@ That gives 23 pads on the south, 21 on the east, 25 on the north and 23 on the w
 Floorplan
 ---------
 
-The macros take 1.82 mm2: ten of 784.48 x 191.34 um, and 150,650 um2 for ``u_qent``, 88,482 for ``u_link`` and 79,720 for ``u_desc``. We expect about 0.8 mm2 of standard cells after scan, the clock tree and repair, so 56% utilization gives a core of about 4.7 mm2, 2,160 um square. The pad ring adds about 360 um a side (seal ring offset 70, bond pad 70, pad 180, ring gap 40), for a die near 2,880 um square. The outline is fixed at RTL freeze from the measured cell area.
+The macros take 1.82 mm2: ten of 784.48 x 191.34 um, and 150,650 um2 for ``u_qent``, 88,482 for ``u_link`` and 79,720 for ``u_desc``. We expect about 0.8 mm2 of standard cells after scan, the clock tree and repair, so 56% utilization gives a core of about 4.7 mm2, 2,160 um square. The pad ring adds about 360 um a side (seal ring offset 70, bond pad 70, pad 180, ring gap 40), for a die near 2,880 um square. The outline was fixed at RTL freeze from the measured cell area. The routed trial layout held 1.108 mm2 of standard cells, more than expected, so the core is 2,304 x 2,298.24 um (5.295 mm2, 608 rows), which holds the cells and macros at 55.3%, and the die is 3,024 um square (9.145 mm2).
 
 The floorplan follows the data flow.
 

@@ -15,3 +15,7 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 012,pktbuf,clock tree,0.520,0.000,0.100,,,2876348,channel density 15%; 542 hold cells; clk skew 0.244 slow; SRAM leads -0.06 to 0.18 slow
 012,pktbuf,global route,-0.106,-0.136,-0.040,0,,2927565,channel density 15%; adjustments 0; 100 rounds
 013,pktbuf,detailed route,-0.556,-0.868,-0.005,0,0,2927636,extracted without pad nets; 0 antenna faults; GDS with seal ring
+014,pktbuf,sign-off,-1.211,,,,,,trial layout of run 013; stopped in DRC; netlist checks stopped on lock-up names
+015,pktbuf,clock tree,0.826,0.000,0.101,,,,core 2304 um; 450 hold cells (266 at SRAMs); SRAM leads 0.19 to 0.37 slow
+015,pktbuf,detailed route,0.254,0.000,-0.010,0,0,,before the ECO; slow corner; hold -0.041 fast
+015,pktbuf,ECO,0.256,0.000,0.030,0,0,,four rounds; 147 hold buffers; clk skew 0.507 slow; SRAM leads 0.221 to 0.376 slow
