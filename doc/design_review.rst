@@ -26,7 +26,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - Reset synchronizers and port-reset CSR bits sit in the scan chains, so the first 0 shifted through a synchronizer clears every flop and the chains cannot be flushed.
      - high
      - In test mode every internal asynchronous reset follows the rst_n pad. The shift mode has its own reset crossing entry.
-     - make check-scan: shift through every chain with 0 and 1 in every reset flop. Passes on the placed netlist; the final netlist waits for routing.
+     - make check-scan: shift through every chain with 0 and 1 in every reset flop. Passes on the placed netlist and on the final netlist of run 015 (in make signoff).
    * - DR4
      - BIST_EN came from the TAP and changed on TCK edges while the wheel, the free list and aging used the SRAMs. trst_n in mid-march and the switch from port A to port B broke the macro's rule too.
      - high
@@ -51,12 +51,12 @@ The plan was reviewed before design work by readers who had only the requirement
      - The read budget used the wrong macro and setup. u_qent gives 6.98 ns with OCV, the scan flop needs 0.32 ns and the clock paths lose 0.25 ns, leaving 0.71 ns, so a late SRAM clock fails.
      - medium
      - The budget is restated, and SRAM clock pins arrive 0.2 to 0.4 ns ahead of their interface registers from a shared branch.
-     - placed and routed timing at the slow corner with the SRAM read paths listed, and make check-clocks for each macro's lead. Placed timing passes (run 007); the lead waits for the clock tree.
+     - placed and routed timing at the slow corner with the SRAM read paths listed, and make check-clocks for each macro's lead. Placed timing passes (run 007). On the final layout (run 015) the worst SRAM read path has +0.541 ns at the slow corner, and make check-clocks passes with leads of 0.221 to 0.376 ns at the slow corner.
    * - DR9
      - SRAM input hold at the slow corner is 1.05 ns on DIN and 0.85 ns on ADDR. A register at the pin misses it by about 1 ns on about 1,000 pins, which no budget had.
      - medium
      - The banks share one address and one data bus, the clock lead takes part of the hold, and about 1,500 delay cells are budgeted in the channels.
-     - hold at slow and fast after the tree, with the count and place of the hold cells in the run record. Not run yet: it waits for the clock tree.
+     - hold at slow and fast after the tree, with the count and place of the hold cells in the run record. Run 015: 450 delay cells at the tree stage (266 at SRAM pins) and 147 in the ECO, 597 in all, placed mostly around the table ways and in the bank channels; hold is met at every corner (+0.030 ns at the fast corner).
    * - R1
      - A port whose CRS_DV sticks high after an SFD takes a cell every 5.12 us and never ends its frame, so within 2.6 ms every cell is gone and all ports stop.
      - high

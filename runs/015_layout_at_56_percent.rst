@@ -57,6 +57,8 @@ shift  +1.965 ns    +0.154 ns    +3.915 ns    +0.030 ns
 mbist  +0.541 ns    +0.154 ns    +3.915 ns    +0.044 ns
 =====  ===========  ===========  ===========  ===========
 
+The worst setup path runs from a bank's read register to port 5's transmit crossing (+0.256 ns). The SRAM read paths, which the read budget was about, have +0.541 ns at worst (``u_fdb_way0``), then +0.615 ns (``u_bank2``), +0.651 ns (``u_bank1``) and +0.703 ns (``u_bank0``).
+
 ``make check-clocks`` on the final layout passes all 30 items: insertion at most 2.840 ns slow and 1.229 ns fast, skew 0.507 ns slow and 0.258 ns fast over 7,470 sinks with the SRAM clock pins, and each SRAM's lead from 0.221 to 0.376 ns at the slow corner (0.075 to 0.145 ns at the fast corner). REF_CLK reaches its 3,130 sinks with 0.166 ns of skew, TCK its 52 with 0.406 ns.
 
 Not done in this run: metal fill, which the density rules need (run 016), and the hand-off views.
