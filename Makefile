@@ -6,7 +6,7 @@ include tools/tools.mk
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON ?= python3
 
-.PHONY: all synth floorplan place cts grt route gds eco final signoff timing timing-cts timing-grt timing-route timing-final flow-ci equiv-ci early \
+.PHONY: all synth floorplan place cts grt route gds eco final fill signoff timing timing-cts timing-grt timing-route timing-final flow-ci equiv-ci early \
 	check-floorplan triage picture picture-routed picture-final figure-final tool-versions FORCE
 all: place
 
@@ -135,6 +135,14 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco.sha $(RESULTS)/5_route.odb
 
 $(ECO_RESULTS)/6_final.gds: $(STAMPS)/eco_gds.sha $(ECO_RESULTS)/5_route.odb $(SEAL_RING)
 	$(ORFS) FLOW_VARIANT=eco SEAL_GDS=$(SEAL_RING) RCX_RULES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# DENSITY FILL
+# The kit's filler datatypes are added to a copy of the final GDS, which the density rules then judge.
+FILL_PYTHON = $(or $(PYTHON_EXE),python3)
+fill: $(ECO_RESULTS)/6_final_filled.gds
+
+$(ECO_RESULTS)/6_final_filled.gds: $(ECO_RESULTS)/6_final.gds flow/fill.py
+	$(FILL_PYTHON) flow/fill.py $< $@
 
 # The final database, DEF and netlist are written with the GDS.
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.gds
@@ -265,7 +273,7 @@ OWN_CHECKS = check-utilization check-clocks check-latency check-xprop check-scan
 
 POWER_OTHER = -D workload=workload -D power_mode=func -D power_from=window_start_ns -D power_to=window_end_ns
 
-signoff: final timing-final
+signoff: final fill timing-final
 	@status=0; signoff run signoff/pktbuf.toml || status=1; \
 	signoff run signoff/pktbuf.toml --only power,ir $(POWER_OTHER) --out build/signoff-workload || status=1; \
 	for check in $(OWN_CHECKS); do \
