@@ -1,7 +1,7 @@
 Sign-off run on the final layout
 ================================
 
-``make signoff`` rebuilt nothing (the build folder was current), then ran ``signoff run signoff/pktbuf.toml`` on the final layout of run 015 with the filled GDS, the power and drop of the lighter workload in a run of its own, and the own checks on the final layout and netlist. LVS took 66 minutes and DRC longer: its density and back-end decks had not ended when this record was written.
+``make signoff`` rebuilt nothing (the build folder was current), then ran ``signoff run signoff/pktbuf.toml`` on the final layout of run 015 with the filled GDS, the power and drop of the lighter workload in a run of its own, and the own checks on the final layout and netlist. LVS took 66 minutes and DRC longer: its density deck and extra groups 0 and 4 had not ended when this record was written.
 
 Checks
 ------
@@ -32,7 +32,7 @@ constrained    pass
 exceptions     pass
 power          pass     118.0 mW, every SRAM under BIST, over the march, typical corner
 ir             pass     VDD 9.90 mV (0.83%), limit 1.6% at this power
-drc            open     front-end deck and extra groups 1, 2, 3, 5 clean; back end, density, extra 0 and 4 running
+drc            open     front end, back end and extra groups 1, 2, 3, 5 clean; density, extra 0 and 4 running
 lvs            pass     29 items
 =============  =======  ===============================================================================
 
@@ -74,3 +74,8 @@ check                         result   figures
 ``make check-scan``           pass     eight chains of the final netlist, 1,321 or 1,322 shifts
 ``make check-bist``           pass     march over all 13 SRAMs on the final netlist, 10,326 cycles
 ============================  =======  ==========================================================
+
+DRC so far
+----------
+
+The front-end deck and extra groups 1, 2, 3 and 5 found nothing. The back-end deck found 1,082 markers, all of rule Pad.fR on Metal2 to TopMetal2 (589, 92, 92, 92, 92 and 125), where the kit's bond pads meet their I/O cells; sign-off notes those and does not count them. The density deck ran on the filled GDS and had reached rule M1Fil.k after 70 minutes.
