@@ -1,4 +1,4 @@
-.PHONY: check-latency check-xprop check-scan check-bist check-utilization check-clocks
+.PHONY: check-latency check-xprop check-assertions check-scan check-bist check-utilization check-clocks
 
 CHECKS_BUILD ?= $(CURDIR)/build/checks
 PYTHON ?= python3
@@ -38,6 +38,21 @@ check-xprop:
 	rm -rf $(XPROP_BUILD) && mkdir -p $(XPROP_BUILD)
 	$(RUN_CHECK) --log $(XPROP_BUILD)/sim.log -- $(FOUR_STATE_SIM) --top xprop_tb $(KIT_CELL_MODELS) \
 	  $(KIT_SRAM_MODELS) $(DESIGN_FILES) tests/xprop/xprop_tb.sv
+
+# RTL ASSERTIONS
+# The multicycle paths to spi_miso, mdc and mdio rest on assertions in spi_slave and mdio_master, which the sign-off
+# bench does not evaluate. The csr run drives MDIO writes and reads and SPI reads with them live.
+# ASSERT_SWAP lists copies of RTL files that replace the files of the same name, to show the check failing.
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ASSERT_BUILD = $(CHECKS_BUILD)/assertions
+ASSERT_TEST ?= csr
+ASSERT_SWAP ?=
+ASSERT_DESIGN_FILES = $(foreach file,$(DESIGN_FILES),$(or $(filter %/$(notdir $(file)),$(ASSERT_SWAP)),$(file)))
+
+check-assertions:
+	rm -rf $(ASSERT_BUILD) && mkdir -p $(ASSERT_BUILD)
+	$(RUN_CHECK) --bench --log $(ASSERT_BUILD)/sim.log -- $(FOUR_STATE_SIM) -Itb --top pktbuf_tb $(KIT_CELL_MODELS) \
+	  $(KIT_SRAM_MODELS) $(ASSERT_DESIGN_FILES) $(BENCH_FILES) +test=$(ASSERT_TEST)
 
 # SCAN SHIFT ON A NETLIST
 # NETLIST names the netlist under test. By default it is the one that the layout writes after global placement,

@@ -7,6 +7,8 @@ from pathlib import Path
 
 ITEM = re.compile(r"^(PASS|FAIL)\b\s*(.*)$")
 FIGURE = re.compile(r"^FIGURE\s+\S+\s+\S+")
+BENCH = re.compile(r"^BENCH (PASS|FAIL)$")
+ERROR = re.compile(r"^ERROR\b")
 
 
 def main():
@@ -14,6 +16,8 @@ def main():
     parser.add_argument("--log", required=True, type=Path)
     parser.add_argument("--timeout", type=float, default=60.0)
     parser.add_argument("--need", action="append", default=[], help="a file that must exist before the run")
+    parser.add_argument("--bench", action="store_true",
+                        help="read the top-level bench's verdict line and the simulator's errors as items")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -45,9 +49,11 @@ def main():
         args.log.write_text(output)
 
     done = False
+    errors = 0
     for line in output.splitlines():
         line = line.strip()
         match = ITEM.match(line)
+        verdict = BENCH.match(line) if args.bench else None
         if match:
             print(line)
             if match.group(1) == "PASS":
@@ -58,6 +64,19 @@ def main():
             print(line)
         elif line == "DONE":
             done = True
+        elif verdict:
+            print(line)
+            done = True
+            if verdict.group(1) == "PASS":
+                passed += 1
+            else:
+                failed += 1
+        elif args.bench and ERROR.match(line):
+            # Each failed assertion or $error counts, and the first few are shown.
+            if errors < 5:
+                print(f"FAIL {line}")
+            errors += 1
+            failed += 1
 
     # A run that stops before its DONE line fails even when every item it printed passed.
     if command and not missing:
