@@ -283,11 +283,11 @@ signoff: final fill timing-final
 	done; exit $$status
 
 # CONTINUOUS INTEGRATION
-# The landing checks: sign-off's checks of the sources and bench with mutants, the reference model's tests, and the
-# flow through placement with its checks, the equivalence proof, the early sign-off and the floorplan targets.
+# The landing checks: sign-off's checks of the sources and bench with mutants, the reference model's tests, the RTL
+# assertions and the bench's MDIO monitor, and the flow through placement with its checks, the equivalence proof, the early sign-off and the floorplan targets.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: ci-signoff ci-model flow-ci equiv-ci early check-floorplan
+ci: ci-signoff ci-model check-assertions check-mdio-monitor flow-ci equiv-ci early check-floorplan
 
 ci-signoff:
 	signoff run signoff/pktbuf.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci

@@ -1,4 +1,4 @@
-.PHONY: check-latency check-xprop check-assertions check-scan check-bist check-utilization check-clocks
+.PHONY: check-latency check-xprop check-assertions check-mdio-monitor check-scan check-bist check-utilization check-clocks
 
 CHECKS_BUILD ?= $(CURDIR)/build/checks
 PYTHON ?= python3
@@ -53,6 +53,18 @@ check-assertions:
 	rm -rf $(ASSERT_BUILD) && mkdir -p $(ASSERT_BUILD)
 	$(RUN_CHECK) --bench --log $(ASSERT_BUILD)/sim.log -- $(FOUR_STATE_SIM) -Itb --top pktbuf_tb $(KIT_CELL_MODELS) \
 	  $(KIT_SRAM_MODELS) $(ASSERT_DESIGN_FILES) $(BENCH_FILES) +test=$(ASSERT_TEST)
+
+# THE BENCH'S MDIO MONITOR
+# Known good and bad MDIO masters against the monitor that the bench uses. MDIO_PHY names the monitor under test.
+MDIO_MONITOR_BUILD = $(CHECKS_BUILD)/mdio_monitor
+MDIO_PHY ?= tb/mdio_phy.sv
+
+check-mdio-monitor:
+	rm -rf $(MDIO_MONITOR_BUILD) && mkdir -p $(MDIO_MONITOR_BUILD)
+	$(VERILATE) --top-module mdio_monitor_tb -Mdir $(MDIO_MONITOR_BUILD)/obj -o mdio_monitor_tb tb/pktbuf_tb_pkg.sv \
+	  $(MDIO_PHY) tests/mdio_monitor/mdio_monitor_tb.sv > $(MDIO_MONITOR_BUILD)/build.log 2>&1 || \
+	  { tail -20 $(MDIO_MONITOR_BUILD)/build.log; echo "FAIL the bench did not build"; echo "0 passed, 1 failed"; exit 1; }
+	$(RUN_CHECK) --log $(MDIO_MONITOR_BUILD)/sim.log -- $(MDIO_MONITOR_BUILD)/obj/mdio_monitor_tb
 
 # SCAN SHIFT ON A NETLIST
 # NETLIST names the netlist under test. By default it is the one that the layout writes after global placement,
