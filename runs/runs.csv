@@ -21,3 +21,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 015,pktbuf,ECO,0.256,0.000,0.030,0,0,,four rounds; 147 hold buffers; clk skew 0.507 slow; SRAM leads 0.221 to 0.376 slow
 016,pktbuf,sign-off,0.256,0.000,0.030,0,,,whole run on the filled GDS; fails electrical (pad loads) and gatesim (csr seed 2); rtl passes alone after [[retimed]]; DRC not ended at commit
 022,pktbuf,RTL assertions,,,,,,,csr run with assertions live; passes; three damaged copies fail
+023,pktbuf,bench,,,,,,,MDIO monitor ignores a reset-time MDC fall; csr seed 2 on the final netlist passes
