@@ -22,3 +22,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 016,pktbuf,sign-off,0.256,0.000,0.030,0,,,whole run on the filled GDS; fails electrical (pad loads) and gatesim (csr seed 2); rtl passes alone after [[retimed]]; DRC not ended at commit
 022,pktbuf,RTL assertions,,,,,,,csr run with assertions live; passes; three damaged copies fail
 023,pktbuf,bench,,,,,,,MDIO monitor ignores a reset-time MDC fall; csr seed 2 on the final netlist passes
+024,pktbuf,rebuild,0.256,0.000,0.030,,,,clean clone to filled GDS in 12 min; netlist DEF and database equal; GDS equal but for time stamps
