@@ -35,7 +35,10 @@ power          pass     118.0 mW, every SRAM under BIST, over the march, typical
 rtl            pass     6 items
 ir             pass     VDD 9.90 mV (0.83%), VSS 8.61 mV, limit 1.6% at this power
 lvs            pass     29 items
-drc            open     every deck clean but extra group 0, which had not ended after 4.5 hours
+drc            pass     3 items: the main deck, density and all six extra groups; 1,082 Pad.fR
+                        markers inside the kit's pads not counted
+goals          pass     1 item
+record         fail     ``runs/signoff.csv`` had no row for pktbuf
 =============  =======  ===============================================================================
 
 Excerpts::
@@ -49,6 +52,13 @@ Excerpts::
     PASS  ir           2 of 2 items passed, 1154 s
     PASS  rtl          6 of 6 items passed, 1226 s
     PASS  lvs          29 of 29 items passed, 2957 s
+    PASS  drc          3 of 3 items passed, 18731 s
+            note: not counted: 1082 markers inside black boxes, where a bond pad meets its I/O cell
+                  (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for pktbuf: run once with --record, and commit it
+    SIGNOFF FAIL pktbuf (not signed off): 28 passed; failed: record; open: electrical;
+                 not applicable: frozen, rebuilt, levels, faults
 
 The exceptions check notes that the hold cuts at ``constraints/crossings.tcl`` lines 18 and 34 and the host multicycles at ``constraints/host.tcl`` lines 19 and 21 need the project's proof or assertion. The host multicycles have the assertions of run 022; the two crossing cuts have the written argument of the specification, section "Timing exceptions inside one clock".
 
@@ -70,11 +80,16 @@ front end                              8 min           written, no marker
 back end                               9 min           written; the kit's bond pads against their I/O cells
                                                        (Pad.fR), which sign-off does not count
 density                                93 min          written, no marker
-extra group 0 (well, active and fill)  over 4.5 hours  had not ended at 02:35 UTC
+extra group 0 (well, active and fill)  4 h 54 min      written, no marker (``Number of DRC errors for maximum rule set: 0``)
 extra group 4 (latch-up LU.c, LU.c1)   3 h 49 min      written, no marker (``Rule LU.c: 0 error(s)``, ``Rule LU.c1: 0 error(s)``)
 =====================================  ==============  ==========================================================
 
-The latch-up group, which had not ended in almost four hours of run 017 on a busier machine, ended clean in 3 hours 49 minutes. Extra group 0 holds 179 rules. A copy of its deck run by hand with the engine's progress output, outside sign-off, spent over 1.5 hours in its 17th rule, Act.c (gate poly enclosed by active outside the SRAMs, checked flat over the whole die), before it was stopped. Sign-off's time-out for a deck on a die of this size is 180 minutes times the configuration's patience of 2, so extra group 0 ends by 04:01 UTC or fails the drc check. Until then the check and the run's verdict line are not known.
+The latch-up group and extra group 0, which had not ended in almost four hours of run 017 on a busier machine, ended clean in 3 hours 49 minutes and 4 hours 54 minutes. Extra group 0 holds 179 rules. A copy of its deck run by hand with the engine's progress output, outside sign-off, spent over 1.5 hours in its 17th rule, Act.c (gate poly enclosed by active outside the SRAMs, checked flat over the whole die), before it was stopped. Sign-off's time-out for a deck on a die of this size is 180 minutes times the configuration's patience of 2, so extra group 0 ended with about an hour to spare. The whole run ended at 02:55 UTC, 5 hours 14 minutes after it started.
+
+Record
+------
+
+This version of the sign-off command holds each run's main figures to ``runs/signoff.csv`` within 2% (a slack within 2% of the period), and the file did not exist, so the record check failed and the verdict is ``SIGNOFF FAIL`` with electrical open. The figures are to be written by ``signoff run signoff/pktbuf.toml --only bench,size,placement,routing,power,slack,constrained,exceptions --record``, the checks whose figures the report marks as recorded, on the same build; at this commit that run had not ended.
 
 Own checks and hand-off views
 -----------------------------

@@ -24,4 +24,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 023,pktbuf,bench,,,,,,,MDIO monitor ignores a reset-time MDC fall; csr seed 2 on the final netlist passes
 024,pktbuf,rebuild,0.256,0.000,0.030,,,,clean clone to filled GDS in 12 min; netlist DEF and database equal; GDS equal but for time stamps
 017,pktbuf,sign-off,0.256,0.000,0.030,0,,,whole run at af4d405; all pass but electrical (pad loads; pending); gatesim and rtl pass; DRC extra groups 0 and 4 not ended at commit
-018,pktbuf,sign-off,0.256,0.000,0.030,0,,,whole run at 30e3897 on a rebuild from an empty build folder; all pass but electrical (pad loads; pending); latch-up group clean in 3.8 h; DRC extra group 0 not ended at commit
+018,pktbuf,sign-off,0.256,0.000,0.030,0,0,,whole run at 30e3897 on a rebuild from an empty build folder; all pass but electrical (pad loads; pending); DRC passes with all extra groups (5.2 h); record fails for want of runs/signoff.csv
