@@ -282,6 +282,17 @@ signoff: final fill timing-final
 	    NETLIST=$(FINAL_NETLIST) || { status=1; echo "FAILED $$check"; }; \
 	done; exit $$status
 
+# RECORD
+# runs/signoff.csv holds the main figures that sign-off's record check compares every later run with, within 2%.
+# It is written by sign-off itself from the checks whose figures it records; renew it only after a change that
+# is meant to move them, and commit it.
+RECORD_CHECKS = bench,size,placement,routing,power,slack,constrained,exceptions
+
+record: final fill
+	signoff run signoff/pktbuf.toml --only $(RECORD_CHECKS) --record --out build/signoff-record
+
+.PHONY: record
+
 # CONTINUOUS INTEGRATION
 # The landing checks: sign-off's checks of the sources and bench with mutants, the reference model's tests, the RTL
 # assertions and the bench's MDIO monitor, and the flow through placement with its checks, the equivalence proof, the early sign-off and the floorplan targets.

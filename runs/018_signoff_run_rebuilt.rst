@@ -89,7 +89,7 @@ The latch-up group and extra group 0, which had not ended in almost four hours o
 Record
 ------
 
-This version of the sign-off command holds each run's main figures to ``runs/signoff.csv`` within 2% (a slack within 2% of the period), and the file did not exist, so the record check failed and the verdict is ``SIGNOFF FAIL`` with electrical open. The figures are to be written by ``signoff run signoff/pktbuf.toml --only bench,size,placement,routing,power,slack,constrained,exceptions --record``, the checks whose figures the report marks as recorded, on the same build; at this commit that run had not ended.
+This version of the sign-off command holds each run's main figures to ``runs/signoff.csv`` within 2% (a slack within 2% of the period), and the file did not exist, so the record check failed and the verdict is ``SIGNOFF FAIL`` with electrical open. The figures were then written by ``make record``, which runs ``signoff run signoff/pktbuf.toml --only bench,size,placement,routing,power,slack,constrained,exceptions --record``, the checks whose figures the report marks as recorded, on the same build. Its 26 figures, among them 43,148 synthesized cells, a setup slack of 0.199 ns and a hold slack of 0.031 ns as sign-off times them, 117.99 mW and 5.62 m of wire, are in ``runs/signoff.csv``, which sign-off generated and which is committed as it wrote it. A run of the same checks with the record check, without ``--record``, then passed it: ``PASS  record       27 of 27 items passed``. The whole run's other 28 checks stand as above; a whole run with the record check passing has not been made.
 
 Own checks and hand-off views
 -----------------------------
