@@ -153,6 +153,17 @@ A TopMetal1 and TopMetal2 ring around the core is fed by the 12 core supply pads
 
 The static drop limit is 2% (24 mV) per rail at 1.25 times the power of the heavier workload. Drop is linear in current, so the limit is 1.6% (19.2 mV) at the workload's own power. We split it as pad and ring 6 mV, straps 6 mV, and rails, macro stripes and vias 7 mV.
 
+Hot spots
+~~~~~~~~~
+
+A hot spot is a place where one level of the grid takes more than its share of that split, at the workload's own power, on either rail under either workload. The levels are read from the drop at the cell pins that sign-off's IR analysis reports, over strap cells (the squares between neighbouring straps):
+
+* The ring level at a strap's end is the lowest pin drop within 4 um of the core edge under that strap. A ring level above 6 mV is a ring hot spot.
+* The crossing level of a strap cell is its lowest pin drop, which lies beside a via stack. A crossing level more than 6 mV above the lowest ring level at the ends of the cell's own straps is a strap hot spot.
+* A pin's rail share is its drop above the crossing level of its strap cell. A rail share above 7 mV is a rail hot spot. The pin edges of the SRAMs, where the bank clock buffers and the BIST current gather, are listed by name.
+
+Adjacent strap cells or strap ends over their budget count as one hot spot. A grid without hot spots keeps each level inside its own share, so the sum stays inside the limit everywhere, and a hot spot names the level to mend. ``make ir-hot-spots`` lists them for the ir folder of a sign-off run.
+
 Test
 ----
 

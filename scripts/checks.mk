@@ -124,3 +124,23 @@ ir-maps:
 	@test -n "$(IR_DIR)" || { echo "IR_DIR must name the ir folder of a sign-off run"; exit 1; }
 	$(PYTHON) scripts/ir_map.py $(IR_DIR) --out-dir $(IR_MAP_OUT) --summary $(IR_MAP_OUT)/summary.tsv \
 	  --scale $(IR_SCALE) --die $(DIE_AREA) $(if $(IR_TOP_MV),--top-mv $(IR_TOP_MV))
+
+# IR HOT SPOTS
+# The strap geometry follows the core grid of the power grid script.
+IR_STRAP_PITCH = 75.6
+IR_STRAP_OFFSET = 13.6
+IR_COLUMN_WIDTH = 2.2
+IR_ROW_WIDTH = 6.0
+IR_LABEL ?= run
+
+.PHONY: ir-hot-spots
+ir-hot-spots:
+	@test -n "$(IR_DIR)" || { echo "IR_DIR must name the ir folder of a sign-off run"; exit 1; }
+	mkdir -p $(IR_MAP_OUT)
+	@for net in VDD VSS; do \
+	  $(PYTHON) scripts/ir_hot_spots.py --voltage $(IR_DIR)/$$net.voltage.csv --net $$net --def $(FINAL_DEF) \
+	    $(addprefix --lef ,$(ADDITIONAL_LEFS)) --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
+	    --column-width $(IR_COLUMN_WIDTH) --row-width $(IR_ROW_WIDTH) --label $(IR_LABEL) \
+	    > $(IR_MAP_OUT)/hot_spots_$$net.tsv || exit 1; \
+	  sed -n '1,/hot spots/p' $(IR_MAP_OUT)/hot_spots_$$net.tsv; \
+	done
