@@ -37,6 +37,23 @@ Timing at the pins
 
 RMII inputs are sampled on the rising edge of ref_clk. They must be stable from 10 ns after one rising edge (input delay) until 2 ns after the next (hold). RMII outputs change after the rising edge of ref_clk and are valid at most 12 ns after it at the pad, with 10 pF of board load. SPI and MDIO inputs are asynchronous to every clock and are sampled through two-flop synchronizers. JTAG inputs are sampled on the rising edge of tck, and tdo changes on its falling edge.
 
+Board loads and drivers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pin's pad is characterized up to a load, and the board must stay inside it. The bond metal between a pad and its bond pad adds 0.17 to 0.21 pF, which the board loads below leave room for. The timing of every mode is closed with these loads and drivers.
+
+=================== ================================ ======================= =============== =========================================
+pin class           pins                             pad                     board load      board driver
+=================== ================================ ======================= =============== =========================================
+RMII outputs        rmii_txd[*], rmii_tx_en[*]       sg13g2_IOPadOut16mA     at most 10 pF
+MDIO clock          mdc                              sg13g2_IOPadOut4mA      at most 10 pF
+tri-state outputs   tdo, spi_miso                    sg13g2_IOPadTriOut4mA   at most 9.5 pF
+MDIO data           mdio                             sg13g2_IOPadInOut4mA    at most 9.5 pF  edges of at most 3 ns (10 to 90%)
+inputs              every other signal pin           sg13g2_IOPadIn                          no stronger than the kit's sg13g2_buf_4
+=================== ================================ ======================= =============== =========================================
+
+The tri-state and bidirectional pads are characterized to 10 pF, bond metal included, so their board load is 9.5 pF. A board whose MDIO bus has more load, for example several PHYs on long traces, must buffer it, with a bidirectional buffer or a separate MDIO bus for each group of PHYs. The same holds for tdo on a long JTAG chain and for spi_miso shared by several slaves. MDIO is driven on the board by the PHYs' own I/O drivers, so its input is timed with its edge rate at the pin rather than with a driving cell.
+
 Clocks and resets
 -----------------
 

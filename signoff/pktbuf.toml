@@ -106,10 +106,16 @@ output_ns = [0.0, 2.0]
 name = "mdio"
 output_ns = [0.0, 2.0]
 
-# Every pin sees a board driver no stronger than a four-times buffer and 10 pF of board load.
+# Every input sees a board driver no stronger than a four-times buffer, except MDIO, whose edge at the pin is
+# given instead. The board may load a tri-state or bidirectional pin with 9.5 pF, so that with the bond metal it
+# stays inside the 10 pF of its pad's tables, and a plain output with 10 pF.
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
+load_ff = 9500
+
+[[timing.port]]
+name = ["rmii_txd*", "rmii_tx_en*", "mdc"]
 load_ff = 10000
 
 # The output pads' Liberty stops short of the 10 pF board load that their tables cover.
