@@ -1,7 +1,9 @@
 include = "signoff/pktbuf.limits.toml"
 design = "design.json"
 
-patience = 2
+# A deck's time-out is 3 hours times the patience. The slowest deck, extra rule group 0, took 4 h 54 min on this
+# die, and patience 3 leaves it more than half again that time (9 hours against 7 h 21 min) on a slower machine.
+patience = 3
 
 # The signed-off power workload is the heavier of the two: every SRAM under BIST at once (118.0 mW over the
 # march, against 77.9 mW over the traffic window of minimum-size broadcast frames on all eight ports). The other
