@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The ring sits in the 40 um gap between the core and the pads, which feed it from their vdd and vss pins.
-# It is 14 um wide, since at 10 um the middle of the north and south edges, 1,900 um from the nearest supply pads, took more than the ring's budget.
+# It is 14 um wide, since at 10 um the middle of the north and south edges, up to 950 um from their supply pads, took more than the ring's budget.
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 14.0 -spacings 3.0 -core_offsets 4.0 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring

@@ -90,6 +90,7 @@ def main():
     parser.add_argument("--strap-mv", type=float, default=6.0)
     parser.add_argument("--rail-mv", type=float, default=7.0)
     parser.add_argument("--label", default="")
+    parser.add_argument("--area", action="append", default=[], help="NAME:X0:X1:Y0:Y1 in um, for a drop table")
     args = parser.parse_args()
 
     units, rows, macros = read_def(args.def_file)
@@ -141,10 +142,12 @@ def main():
     for key, level in ring.items():
         if level > args.ring_mv:
             flagged["ring"][key] = (level, strap_end_place(key))
+    strap_share = {}
     for (i, j), level in crossing.items():
         feeds = [ring[k] for k in (("S", i), ("N", i), ("S", i + 1), ("N", i + 1),
                                    ("W", j), ("E", j), ("W", j + 1), ("E", j + 1)) if k in ring]
         share = level - min(feeds or ring.values())
+        strap_share[(i, j)] = share
         if share > args.strap_mv:
             centre = (core_x0 + first_x + (i + 0.5) * args.pitch, core_y0 + first_y + (j + 0.5) * args.pitch)
             flagged["straps"][(i, j)] = (share, centre)
@@ -185,6 +188,26 @@ def main():
     for level, count, x0, x1, y0, y1, share, (wx, wy) in sorted(spots, key=lambda spot: -spot[6]):
         print(f"{level}\t{count}\t{x0:.0f}-{x1:.0f}\t{y0:.0f}-{y1:.0f}\t{wx:.0f}\t{wy:.0f}\t{share:.2f}\t{budgets[level]:.1f}")
     print(f"# {len(spots)} hot spots")
+
+    # NAMED AREAS
+    if args.area:
+        print("area\tworst_pin_mv\tring_level_mv\tstrap_share_mv")
+    for area in args.area:
+        try:
+            name, x0, x1, y0, y1 = area.split(":")
+            x0, x1, y0, y1 = float(x0), float(x1), float(y0), float(y1)
+        except ValueError:
+            fail(f"--area {area} is not NAME:X0:X1:Y0:Y1")
+        inside = [p[3] for p in points if x0 <= p[1] <= x1 and y0 <= p[2] <= y1]
+        if not inside:
+            fail(f"area {name} holds no pin")
+        levels = [level for key, level in ring.items() if x0 <= strap_end_place(key)[0] <= x1 and y0 <= strap_end_place(key)[1] <= y1]
+        shares = [share for (i, j), share in strap_share.items()
+                  if x0 <= core_x0 + first_x + (i + 0.5) * args.pitch <= x1
+                  and y0 <= core_y0 + first_y + (j + 0.5) * args.pitch <= y1]
+        ring_text = f"{max(levels):.2f}" if levels else "-"
+        share_text = f"{max(shares):.2f}" if shares else "-"
+        print(f"{name}\t{max(inside):.2f}\t{ring_text}\t{share_text}")
 
     # SRAM PIN EDGES
     print("macro\tedge_y_um\tcrossing_mv\trail_share_mv\tworst_pin_mv")
