@@ -49,7 +49,7 @@ RMII outputs        rmii_txd[*], rmii_tx_en[*]       sg13g2_IOPadOut16mA     at 
 MDIO clock          mdc                              sg13g2_IOPadOut4mA      at most 10 pF
 tri-state outputs   tdo, spi_miso                    sg13g2_IOPadTriOut4mA   at most 9.5 pF
 MDIO data           mdio                             sg13g2_IOPadInOut4mA    at most 9.5 pF  edges of at most 3 ns (10 to 90%)
-inputs              every other signal pin           sg13g2_IOPadIn                          no stronger than the kit's sg13g2_buf_4
+inputs              every other signal pin           sg13g2_IOPadIn                          timed with the kit's sg13g2_buf_4
 =================== ================================ ======================= =============== =========================================
 
 The tri-state and bidirectional pads are characterized to 10 pF, bond metal included, so their board load is 9.5 pF. A board whose MDIO bus has more load, for example several PHYs on long traces, must buffer it, with a bidirectional buffer or a separate MDIO bus for each group of PHYs. The same holds for tdo on a long JTAG chain and for spi_miso shared by several slaves. MDIO is driven on the board by the PHYs' own I/O drivers, so its input is timed with its edge rate at the pin rather than with a driving cell.
