@@ -25,3 +25,6 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 024,pktbuf,rebuild,0.256,0.000,0.030,,,,clean clone to filled GDS in 12 min; netlist DEF and database equal; GDS equal but for time stamps
 017,pktbuf,sign-off,0.256,0.000,0.030,0,,,whole run at af4d405; all pass but electrical (pad loads; pending); gatesim and rtl pass; DRC extra groups 0 and 4 not ended at commit
 018,pktbuf,sign-off,0.256,0.000,0.030,0,0,,whole run at 30e3897 on a rebuild from an empty build folder; all pass but electrical (pad loads; pending); DRC passes with all extra groups (5.2 h); record fails for want of runs/signoff.csv
+027,pktbuf NUM_CLASSES=2,synthesis,,,,,,,43077 standard cells flat (43148 with signal pads); units alone 40958 (-4.9%); flops equal by unit
+028,pktbuf,sign-off sdc and electrical,0.199,0.000,0.031,,,,board load 9.5 pF on tri-state and bidirectional pins; MDIO timed by a 3 ns edge; electrical 28 of 28 on the layout of run 018
+029,pktbuf,ECO,0.152,0.000,0.050,0,,,rebuilt with ring 14 um and TopMetal2 straps 6 um; flow timing; no IR hot spot left; BIST VDD 7.25 mV VSS 6.21 mV at own power
