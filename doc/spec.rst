@@ -87,7 +87,39 @@ The clocks are mutually asynchronous, and hold uncertainty is 50 ps on each. In 
 
 Crossings use three wrappers only. ``sync_cell`` is a two-flop synchronizer. ``rst_sync`` asserts asynchronously and releases on the second edge of its own clock. ``cdc_word`` holds data while a toggle crosses, and its acknowledge returns through another ``sync_cell``. Static test controls from the TAP are set before a test and held during it.
 
-==============  =========================  ====.. list-table::
+==============  =========================  =========================================  =========================
+reset           source                     clears                                     minimum length
+==============  =========================  =========================================  =========================
+``rst_n``       pad                        core and REF_CLK domains, each through     8 REF_CLK cycles (160 ns)
+                                           its own ``rst_sync``
+``trst_n``      pad                        TCK domain alone                           2 TCK cycles (80 ns)
+port reset p    PORT_RESET bit p           port p's MAC on both sides, its receive,   32 clk cycles, timed by
+                                           transmit and scheduler state               the core
+==============  =========================  =========================================  =========================
+
+The minimum lengths cover every pipeline and handshake that each reset must clear. The rst_n length is 19 clk cycles and 8 REF_CLK cycles, so both rst_sync chains see it and every cdc_word is cleared on both sides at once. After rst_n the core builds the free-cell list, the free-entry list and the spare tails, and clears both ways of the address table (512 cycles, all in parallel). STATUS.READY is then set, at most 600 clk cycles after the core's reset ends. Until then, and while a memory test runs, frames that begin are discarded whole, and table commands are refused.
+
+A port reset is timed by the core. The CSR holds ``port_rst`` for 32 clk cycles. In the core domain it is a synchronous clear of port p's state, so it is timed as data and cannot disturb the shared logic that keeps running. On the REF_CLK side it is an asynchronous reset through the MAC's own ``rst_sync``, requested for the first 24 of the 32 cycles. The REF_CLK side therefore leaves reset at least 8 clk cycles (68 ns, more than the two REF_CLK edges its synchronizer needs) before the core side does. While either side is in reset, the other side's crossing accepts no word. A port reset ends the frame being received as dropped and returns its cells. It clears ``tx_fetch``'s port state and the scheduler, and the copy being sent goes through the normal release path, so its cells are freed only when copies outstanding reach zero. Frames still queued for the port stay queued. ``mac_tx`` starts a frame only on a word with the start flag, so no fragment follows the reset.
+
+rst_n alone leaves the TAP as it was. trst_n alone resets the TAP, which clears test mode and the BIST run request, so a march in progress is aborted safely by ``mbist_ctrl``.
+
+In test mode every internal asynchronous reset, the port resets included, follows the ``rst_n`` pad directly. Otherwise a reset synchronizer or a CSR bit in a scan chain would clear the chains during shift.
+
+Modes
+-----
+
+=========  =========================  ===================  =====================================
+mode       constraints                clocks               case analysis
+=========  =========================  ===================  =====================================
+func       ``constraints/func.sdc``   clk, ref_clk, tck    test_mode 0, scan_en 0, BIST off
+shift      ``constraints/shift.sdc``  clk at 40 ns, tck    test_mode 1, scan_en 1
+mbist      ``constraints/mbist.sdc``  clk, ref_clk, tck    test_mode 0, scan_en 0, BIST on
+=========  =========================  ===================  =====================================
+
+Timing exceptions inside one clock
+----------------------------------
+
+.. list-table::
    :header-rows: 1
 
    * - exception
@@ -106,6 +138,7 @@ Crossings use three wrappers only. ``sync_cell`` is a two-flop synchronizer. ``r
 The MAC's reset synchronizer is cleared by the REF_CLK domain's reset as well as by the port reset. The clear asserts asynchronously, so only its release matters. At that release the first stage samples a constant 1, and the second stage samples the first, which is still 0. A release inside the removal window can therefore only delay the first stage by one REF_CLK edge or leave it metastable, and the second stage absorbs both. The MAC leaves reset on the second or third REF_CLK edge, which it already tolerates for the port reset from clk.
 
 The word exceptions are written from the ``hold`` flops to the ``dst_data`` flops. Inside one clock the only such paths are scan chain links into ``dst_data`` scan data pins. In func and mbist both ``scan_en`` and ``test_mode`` are held low, so ``scan_en_gate`` holds every scan enable low and no scan data pin is ever captured. The exceptions are not applied in shift, where those pins are used, and hold there is timed and met.
+
 
 In shift the 8 ns bound on the synchronizers' first stages also covers paths inside clk. It is tighter than the 40 ns shift period, so it removes no check.
 
