@@ -14,7 +14,7 @@ set reset_sync_clear [get_pins {*.u_sync.meta$*/RESET_B *.u_sync.q$*/RESET_B}]
 # A port reset from the core domain clears the REF_CLK side of a MAC through its own rst_sync.
 set_max_delay 8.0 -ignore_clock_latency -to $reset_sync_clear
 if {$pktbuf_mode ne "shift"} {
-  # The clear is asynchronous, and only its release is synchronized. In shift both sides run on clk, so hold is timed.
+  # Only the clear's release is synchronized, two edges late (a_release_second_edge in tests/assertions/crossing_checks.sv).
   set_false_path -hold -to $reset_sync_clear
 }
 
@@ -30,7 +30,7 @@ foreach request [get_cells {*.u_req_sync.meta$*}] {
 if {$pktbuf_mode ne "shift"} {
   # A cdc_word holds its data from the toggle until the acknowledge returns, so the destination reads it only once settled.
   set_max_delay 8.0 -ignore_clock_latency -from $word_hold -to $word_capture
-  # The destination loads the word two synchronizer stages after it settles.
+  # The word is held until the acknowledge returns (a_word_held in tests/assertions/crossing_checks.sv), so it loads settled.
   set_false_path -hold -from $word_hold -to $word_capture
 }
 

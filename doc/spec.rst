@@ -127,7 +127,7 @@ Timing exceptions inside one clock
      - why it holds
    * - multicycle 4 (setup) and 3 (hold) to the host outputs
      - clk to ``spi_miso``, ``mdc`` and ``mdio``
-     - Each output changes at most once in four clk cycles. Assertions in ``spi_slave`` and ``mdio_master`` check it, and ``make check-assertions`` runs them in the csr run.
+     - Each output changes at most once in four clk cycles. Assertions in ``spi_slave`` and ``mdio_master`` check it, and ``make check-assertions`` runs them in every bench run.
    * - max delay and hold cut at the reset synchronizers' clears
      - ref_clk, from the REF_CLK reset synchronizer to each MAC's own ``rst_sync``
      - The release is resynchronized (below).
@@ -139,6 +139,7 @@ The MAC's reset synchronizer is cleared by the REF_CLK domain's reset as well as
 
 The word exceptions are written from the ``hold`` flops to the ``dst_data`` flops. Inside one clock the only such paths are scan chain links into ``dst_data`` scan data pins. In func and mbist both ``scan_en`` and ``test_mode`` are held low, so ``scan_en_gate`` holds every scan enable low and no scan data pin is ever captured. The exceptions are not applied in shift, where those pins are used, and hold there is timed and met.
 
+Two assertions, bound to every instance from ``tests/assertions/crossing_checks.sv``, check the two reasons in simulation: ``a_release_second_edge`` fails when a ``rst_sync`` output leaves reset before the second edge of its clock after its clear is released, and ``a_word_held`` fails when a ``cdc_word`` changes its held word between the request toggle and the returning acknowledge. ``make check-assertions`` runs them in every bench run.
 
 In shift the 8 ns bound on the synchronizers' first stages also covers paths inside clk. It is tighter than the 40 ns shift period, so it removes no check.
 

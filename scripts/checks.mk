@@ -40,19 +40,29 @@ check-xprop:
 	  $(KIT_SRAM_MODELS) $(DESIGN_FILES) tests/xprop/xprop_tb.sv
 
 # RTL ASSERTIONS
-# The multicycle paths to spi_miso, mdc and mdio rest on assertions in spi_slave and mdio_master, which the sign-off
-# bench does not evaluate. The csr run drives MDIO writes and reads and SPI reads with them live.
+# The multicycle paths to spi_miso, mdc and mdio rest on assertions in spi_slave and mdio_master, and the hold cuts
+# at the reset synchronizers' clears and on the held words rest on the assertions that ASSERT_BINDS binds to every
+# rst_sync and cdc_word. The sign-off bench may not reach inside the design, so these run here, in every run of
+# the bench. ASSERT_RUNS picks runs, written as in design.json with commas for spaces.
 # ASSERT_SWAP lists copies of RTL files that replace the files of the same name, to show the check failing.
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
 ASSERT_BUILD = $(CHECKS_BUILD)/assertions
-ASSERT_TEST ?= csr
+ASSERT_BINDS = tests/assertions/crossing_checks.sv
+ASSERT_RUNS ?= $(BENCH_RUNS)
 ASSERT_SWAP ?=
 ASSERT_DESIGN_FILES = $(foreach file,$(DESIGN_FILES),$(or $(filter %/$(notdir $(file)),$(ASSERT_SWAP)),$(file)))
 
 check-assertions:
 	rm -rf $(ASSERT_BUILD) && mkdir -p $(ASSERT_BUILD)
-	$(RUN_CHECK) --bench --log $(ASSERT_BUILD)/sim.log -- $(FOUR_STATE_SIM) -Itb --top pktbuf_tb $(KIT_CELL_MODELS) \
-	  $(KIT_SRAM_MODELS) $(ASSERT_DESIGN_FILES) $(BENCH_FILES) +test=$(ASSERT_TEST)
+	@test -n "$(ASSERT_RUNS)" || { echo "FAIL no bench run to take from design.json"; echo "0 passed, 1 failed"; exit 1; }
+	@passed=0; failed=0; for run in $(ASSERT_RUNS); do \
+	  name=$$(echo $$run | tr -d + | tr =, -_); \
+	  echo "== $$name"; \
+	  if $(RUN_CHECK) --bench --log $(ASSERT_BUILD)/$$name.log -- $(FOUR_STATE_SIM) -Itb --top pktbuf_tb \
+	    $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(ASSERT_DESIGN_FILES) $(BENCH_FILES) $(ASSERT_BINDS) $$(echo $$run | tr , ' '); \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "runs: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # THE BENCH'S MDIO MONITOR
 # Known good and bad MDIO masters against the monitor that the bench uses. MDIO_PHY names the monitor under test.
