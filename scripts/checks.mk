@@ -15,6 +15,10 @@ KIT_CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/
 KIT_SRAM_MODELS = $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
 	RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
 	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(KIT_REF)/sg13g2_sram/verilog/$(m).v)
+# The project's macro models put a fault layer before the kit's behavioural cores, so that a testbench can
+# plant memory faults. Sign-off simulates the same models.
+SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v views/sram_models.sv
 DESIGN_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # LATENCY IN THE CORE
@@ -52,7 +56,7 @@ ASSERT_DESIGN_FILES = $(foreach file,$(DESIGN_FILES),$(or $(filter %/$(notdir $(
 check-assertions:
 	rm -rf $(ASSERT_BUILD) && mkdir -p $(ASSERT_BUILD)
 	$(RUN_CHECK) --bench --log $(ASSERT_BUILD)/sim.log -- $(FOUR_STATE_SIM) -Itb --top pktbuf_tb $(KIT_CELL_MODELS) \
-	  $(KIT_SRAM_MODELS) $(ASSERT_DESIGN_FILES) $(BENCH_FILES) +test=$(ASSERT_TEST)
+	  $(SRAM_MODELS) $(ASSERT_DESIGN_FILES) $(BENCH_FILES) +test=$(ASSERT_TEST)
 
 # THE BENCH'S MDIO MONITOR
 # Known good and bad MDIO masters against the monitor that the bench uses. MDIO_PHY names the monitor under test.
@@ -80,14 +84,17 @@ check-scan:
 	  -I$(SCAN_BUILD) --top scan_tb $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(SCAN_NETLIST) tests/scan/scan_tb.sv
 
 # MEMORY BIST ON A NETLIST
-# The synthesized netlist stands in by default until the final one exists.
-BIST_NETLIST = $(or $(NETLIST),$(FLOW_BUILD)/synth/pktbuf.v)
+# A march on good memories, then one march for each fault set of tb/mbist_fault_sets.svh, planted in the SRAM
+# models. BIST_NETLIST names the netlist, and the synthesized one stands in by default.
+BIST_NETLIST ?= $(or $(NETLIST),$(FLOW_BUILD)/synth/pktbuf.v)
 BIST_BUILD = $(CHECKS_BUILD)/bist
+BIST_TIMEOUT = 120
 
 check-bist:
 	rm -rf $(BIST_BUILD) && mkdir -p $(BIST_BUILD)
-	$(RUN_CHECK) --need $(BIST_NETLIST) --log $(BIST_BUILD)/sim.log -- $(FOUR_STATE_NETLIST_SIM) -Itests/common \
-	  --top bist_tb $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(BIST_NETLIST) tests/bist/bist_tb.sv
+	$(PYTHON) scripts/run_check.py --timeout $(BIST_TIMEOUT) --need $(BIST_NETLIST) --log $(BIST_BUILD)/sim.log -- \
+	  $(FOUR_STATE_NETLIST_SIM) -Itests/common -Itb --top bist_tb $(KIT_CELL_MODELS) $(SRAM_MODELS) $(BIST_NETLIST) \
+	  tests/bist/bist_tb.sv
 
 # UTILIZATION OF THE ROUTED CORE
 # Cells and macros over the core, fill and decap cells left out.

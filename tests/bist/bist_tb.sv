@@ -41,6 +41,7 @@ module bist_tb;
   );
 
   `include "tap_tasks.svh"
+  `include "mbist_fault_sets.svh"
 
   // RESULTS
   int failures = 0;
@@ -54,24 +55,14 @@ module bist_tb;
     end
   endtask
 
-  // SEQUENCE
-  initial begin
+  // MARCH
+  // Sets MBIST_RUN, polls MBIST_STATUS until done and clears MBIST_RUN, so the next request starts a new march.
+  task automatic march(input string name, input logic [12:0] expected);
     logic [63:0] captured;
     realtime     start;
     int          cycles;
     logic [15:0] status;
     bit          seen_done;
-
-    #200;
-    rst_n = 1'b1;
-    trst_n = 1'b1;
-    tap_reset();
-
-    tap_dr(32, 64'h0, captured);
-    judge(captured[31:0] === IDCODE_VALUE, $sformatf("IDCODE reads 0x%08h (0x%08h expected)", captured[31:0], IDCODE_VALUE));
-
-    // The march starts after the core has built its lists, as in bring-up.
-    repeat (READY_WAIT) @(posedge clk);
 
     tap_ir(IR_MBIST_RUN);
     tap_dr(1, 64'h1, captured);
@@ -90,10 +81,39 @@ module bist_tb;
 
     // The figure is taken at the capture that first shows done, so it can exceed the march by one poll.
     judge(seen_done && cycles <= MBIST_LIMIT,
-          $sformatf("MBIST_STATUS.done within %0d core cycles (seen after %0d)", MBIST_LIMIT, cycles));
-    judge(status[12:0] === 13'h0, $sformatf("MBIST_STATUS fail bits 0x%04h (0 expected)", status[12:0]));
-    judge(status[14] === 1'b0, $sformatf("MBIST_STATUS.busy %b after done", status[14]));
-    if (seen_done) $display("FIGURE mbist_cycles %0d", cycles);
+          $sformatf("%s: MBIST_STATUS.done within %0d core cycles (seen after %0d)", name, MBIST_LIMIT, cycles));
+    judge(status[12:0] === expected,
+          $sformatf("%s: MBIST_STATUS fail bits 0x%04h (0x%04h expected)", name, status[12:0], expected));
+    judge(status[14] === 1'b0, $sformatf("%s: MBIST_STATUS.busy %b after done", name, status[14]));
+    if (seen_done && name == "good") $display("FIGURE mbist_cycles %0d", cycles);
+
+    tap_ir(IR_MBIST_RUN);
+    tap_dr(1, 64'h0, captured);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    logic [63:0] captured;
+    logic [12:0] expected;
+
+    #200;
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    tap_reset();
+
+    tap_dr(32, 64'h0, captured);
+    judge(captured[31:0] === IDCODE_VALUE, $sformatf("IDCODE reads 0x%08h (0x%08h expected)", captured[31:0], IDCODE_VALUE));
+
+    // The march starts after the core has built its lists, as in bring-up.
+    repeat (READY_WAIT) @(posedge clk);
+
+    march("good", 13'h0000);
+
+    foreach (mbist_fault_sets[i]) begin
+      expected = plant_fault_set(mbist_fault_sets[i]);
+      march(mbist_fault_sets[i], expected);
+      sram_fault_pkg::clear_faults();
+    end
 
     $display("DONE");
     $finish;
@@ -101,7 +121,7 @@ module bist_tb;
 
   // WATCHDOG
   initial begin
-    #400us;
+    #1000us;
     $display("FAIL watchdog at %0t", $realtime);
     $display("DONE");
     $finish;
