@@ -1,4 +1,5 @@
-.PHONY: check-latency check-xprop check-assertions check-mdio-monitor check-scan check-bist check-utilization check-clocks
+.PHONY: check-latency check-xprop check-assertions check-mdio-monitor check-scan check-bist check-bist-sdf check-utilization \
+	check-clocks
 
 CHECKS_BUILD ?= $(CURDIR)/build/checks
 PYTHON ?= python3
@@ -89,12 +90,32 @@ check-scan:
 BIST_NETLIST ?= $(or $(NETLIST),$(FLOW_BUILD)/synth/pktbuf.v)
 BIST_BUILD = $(CHECKS_BUILD)/bist
 BIST_TIMEOUT = 120
+BIST_ARGS ?=
 
 check-bist:
 	rm -rf $(BIST_BUILD) && mkdir -p $(BIST_BUILD)
 	$(PYTHON) scripts/run_check.py --timeout $(BIST_TIMEOUT) --need $(BIST_NETLIST) --log $(BIST_BUILD)/sim.log -- \
 	  $(FOUR_STATE_NETLIST_SIM) -Itests/common -Itb --top bist_tb $(KIT_CELL_MODELS) $(SRAM_MODELS) $(BIST_NETLIST) \
-	  tests/bist/bist_tb.sv
+	  tests/bist/bist_tb.sv $(BIST_ARGS)
+
+# MEMORY BIST WITH THE LAYOUT'S DELAYS
+# The same marches with the delays of the routed layout at the slow corner, which static timing writes from the
+# netlist and BIST_SPEF. BIST_ARGS=+clk_ns=PERIOD changes the core clock. The kit cells' timing checks are only
+# reported, in timing_checks.tsv, so a late path shows as a wrong compare.
+BIST_SPEF ?= $(subst CORNER,slow,$(SPEF))
+BIST_SDF_BUILD = $(CHECKS_BUILD)/bist_sdf
+BIST_SDF = $(BIST_SDF_BUILD)/pktbuf_slow.sdf
+
+check-bist-sdf:
+	rm -rf $(BIST_SDF_BUILD) && mkdir -p $(BIST_SDF_BUILD)
+	@test -f "$(BIST_NETLIST)" -a -f "$(BIST_SPEF)" || { echo "FAIL netlist or SPEF missing: $(BIST_NETLIST) $(BIST_SPEF)"; \
+	  echo "0 passed, 1 failed"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAMS="$(SRAMS)" SDF_NETLIST=$(BIST_NETLIST) SDF_SPEF=$(BIST_SPEF) \
+	  SDF_OUT=$(BIST_SDF) sta -threads $(CHECK_THREADS) -exit scripts/bist_sdf.tcl > $(BIST_SDF_BUILD)/sdf.log 2>&1
+	@test -s $(BIST_SDF) || { tail -5 $(BIST_SDF_BUILD)/sdf.log; echo "FAIL no SDF was written"; echo "0 passed, 1 failed"; exit 1; }
+	$(PYTHON) scripts/run_check.py --timeout 900 --need $(BIST_SDF) --log $(BIST_SDF_BUILD)/sim.log -- \
+	  $(call FOUR_STATE_SDF_SIM,bist_tb.dut,$(BIST_SDF),$(SRAMS),$(BIST_SDF_BUILD)/timing_checks.tsv) -Itests/common -Itb \
+	  --top bist_tb $(KIT_CELL_MODELS) $(SRAM_MODELS) $(BIST_NETLIST) tests/bist/bist_tb.sv $(BIST_ARGS)
 
 # UTILIZATION OF THE ROUTED CORE
 # Cells and macros over the core, fill and decap cells left out.

@@ -9,11 +9,16 @@ module bist_tb;
   logic ref_clk = 1'b0;
   logic tck = 1'b0;
 
-  always #4.2553 clk = ~clk;
+  // +clk_ns=PERIOD runs the core clock at another period.
+  real clk_period = 8.5106;
+
+  initial begin
+    void'($value$plusargs("clk_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
   always #10.0 ref_clk = ~ref_clk;
   always #20.0 tck = ~tck;
-
-  localparam realtime CLK_PERIOD = 8.5106;
 
   // CHIP
   logic        rst_n = 1'b0;
@@ -75,7 +80,7 @@ module bist_tb;
     while (!seen_done && cycles < MBIST_LIMIT + 2000) begin
       tap_dr(16, 64'h0, captured);
       status = captured[15:0];
-      cycles = int'((tap_capture_time - start) / CLK_PERIOD);
+      cycles = int'((tap_capture_time - start) / clk_period);
       seen_done = status[13] === 1'b1;
     end
 
