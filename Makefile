@@ -269,7 +269,7 @@ tool-versions:
 # the target fails if any of them failed.
 FINAL_DEF = $(ECO_RESULTS)/6_final.def
 FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
-OWN_CHECKS = check-utilization check-clocks check-latency check-xprop check-assertions check-scan check-bist
+OWN_CHECKS = check-utilization check-clocks check-latency check-xprop check-assertions check-scan check-bist check-bist-sdf
 
 POWER_OTHER = -D workload=workload -D power_mode=func -D power_from=window_start_ns -D power_to=window_end_ns
 
