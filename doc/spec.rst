@@ -162,6 +162,8 @@ The TAP has IDCODE, BYPASS, SCAN (sets test mode), MBIST_RUN and MBIST_STATUS. T
 
 MBIST_RUN reaches the core through ``sync_cell``. Every BIST_EN is driven by a core-domain register in ``mbist_ctrl``, never by the TAP. The functional SRAM enables are held off from two cycles before any BIST_EN rises until two cycles after the last one falls, the switch accepts no frame meanwhile, and BIST_EN changes only with both MEN signals low in the cycle before and the cycle after. This holds at entry, at the switch from port A to port B, at exit, and at an abort by trst_n or a cleared MBIST_RUN. After BIST the switch must be reset by rst_n before traffic.
 
+The march writes and compares one value in every bit of a word, a solid data background. It therefore finds stuck-at, transition and address decoder faults, and coupling faults between cells of different words, but not coupling or bridging faults between the bits of one word. To show that the test finds what it should, the SRAM simulation models put a fault layer in front of the kit's behavioural core, and a testbench can plant faults of each of these classes in a memory's storage. A fault in a two-port memory can be limited to the pass of one port, so that each port's reads are seen to be compared. The BIST check on a netlist and the top-level testbench march once for each fault set and once on good memories, and each march must set the fail bits of exactly the faulty memories.
+
 Budgets
 -------
 
@@ -221,7 +223,7 @@ RMII outputs must be valid 12 ns after REF_CLK at the pad (output delay 8 ns), s
 Verification
 ------------
 
-A Python reference model gives the forwarding, learning, aging, class and scheduling rules and generates test cases. The self-checking top-level testbench is written from `Interface` by an engineer who wrote no RTL. Its runs are smoke, workload, mbist, unicast, fdb, qos, errors, resets, csr, latency and two random seeds.
+A Python reference model gives the forwarding, learning, aging, class and scheduling rules and generates test cases. The self-checking top-level testbench is written from `Interface` by an engineer who wrote no RTL. Its runs are smoke, workload, mbist, unicast, fdb, qos, errors, resets, csr, latency and two random seeds. Sign-off takes at most twelve runs, so the smoke run goes on into the marches on faulty memories of section Test, which can also be run alone as ``+test=mbist_faults``.
 
 The workload run is the sustained one. It offers back-to-back minimum-size broadcast frames at line rate on all eight ports, so every egress port is oversubscribed seven to one and never idle. It prints ``FIGURE throughput_pct``, the worst egress port's line use (frame, preamble and minimum gap over the measured window) in percent, and fails if any receive word is lost. Every frame sent must be intact and in order. The workload and mbist runs are the two power workloads. The unicast run learns every address first, waits for empty queues, and then offers line rate on all eight ports to distinct egress ports, and every frame must leave in order within two frame times.
 
