@@ -21,7 +21,7 @@ coupling        a rising write of the aggressor cell forces the victim cell, in 
 port-limited    a stuck-at that is active only while the named port's BIST_EN is high
 ==============  ==========================================================================================
 
-With no fault listed the layer writes nothing, and the models behave as the kit's. Sign-off's bench, coverage, mutant and gatesim checks all passed with them (below).
+With no fault listed the layer writes nothing, and the models behave as the kit's. Sign-off's bench, coverage, mutant and gatesim checks all passed with them (below), its macros check found 0 differences between the models' pins and the LEF (23 of 23 items), and its power check gave 117.99 mW over the march, as in run 018 (118.0 mW).
 
 Fault sets and results
 ----------------------
@@ -136,8 +136,8 @@ The fault sets reach one comparator input per faulty memory and march, so a stuc
 Not run
 -------
 
-* A whole sign-off run. Only lock, design, bench, coverage, mutants and gatesim were run, on the build of run 018.
-* Power was not rerun. Its workload is the mbist run, which is unchanged. The smoke run now simulates 1.06 ms instead of 0.35 ms, which lengthens gatesim (45 s for one final-netlist smoke run against 6 s in run 018).
+* A whole sign-off run. Only lock, design, bench, coverage, mutants, gatesim, macros and power were run, on the build of run 018. The smoke run now simulates 1.06 ms instead of 0.35 ms, which lengthens gatesim (45 s for one final-netlist smoke run against 6 s in run 018).
+* ``make ci`` as a whole, whose flow targets rebuild the layout through placement. Its sign-off checks and ``make check-assertions`` were run as listed.
 * The synthesized netlist in ``make check-bist``: sign-off's gatesim ran the fault sets on it instead.
 
 Commands
@@ -154,3 +154,5 @@ From the repository root, with ``build/flow`` a link to the flow build of run 01
     make check-assertions ASSERT_TEST=mbist_faults CHECKS_BUILD=SCRATCH/checks-rtl
     signoff run signoff/pktbuf.toml --only lock,design,bench,coverage,mutants --out build/ci-6
     signoff run signoff/pktbuf.toml --only gatesim --out build/gatesim-1
+    signoff run signoff/pktbuf.toml --only macros --out build/macros-1
+    signoff run signoff/pktbuf.toml --only power --out build/power-1
