@@ -11,17 +11,17 @@ pktbuf,bench_unicast_latency_ns,500
 pktbuf,bench_unicast_pct,99.8
 pktbuf,bench_window_end_ns,157351
 pktbuf,bench_window_start_ns,29551
-pktbuf,cell_area_um2,1.10463e+06
+pktbuf,cell_area_um2,1.10426e+06
 pktbuf,core_area_um2,5.29514e+06
 pktbuf,die_area_um2,9.14458e+06
-pktbuf,excepted_endpoints,26657
+pktbuf,excepted_endpoints,26697
 pktbuf,exceptions,22
-pktbuf,hold_slack_ns,0.03105
+pktbuf,hold_slack_ns,0.064283
 pktbuf,max_delays_ns,58
 pktbuf,multicycles,7
 pktbuf,period_ns,8.5106
-pktbuf,power_mw,117.992
-pktbuf,setup_slack_ns,0.199132
+pktbuf,power_mw,116.945
+pktbuf,setup_slack_ns,0.140784
 pktbuf,synth_cells,43148
 pktbuf,timed_endpoints,100187
-pktbuf,wire_length_um,5.62233e+06
+pktbuf,wire_length_um,5.65971e+06
