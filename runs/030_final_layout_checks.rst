@@ -78,4 +78,11 @@ Not run here
 ------------
 
 * The DRC check on the filled GDS was started at the same time as the others, with every deck and the six extra rule groups. Its result is given below when it ends.
-* The goals and record checks, and the whole run. ``make record`` wrote ``runs/signoff.csv`` from the clone's build.
+* The whole run. ``make record`` wrote ``runs/signoff.csv`` from the clone's build, and a run of the recorded checks with goals and record on the same build then passed (``--only bench,size,placement,routing,power,slack,constrained,exceptions,goals,record``):
+
+::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       27 of 27 items passed, 0 s
+
+``make ci`` (through ``.ci/run``) passed in 7 min 21 s from a fresh clone of commit d4e1b8b with an empty HOME.
