@@ -110,4 +110,4 @@ The survivors are 23 and 111 as in run 030, and the bench figures printed by the
 Not run
 -------
 
-Sign-off's gate-level check was then run with the fixed driver on a build of the final layout (commit 7d4f84d), and passed 24 of 24 in 194 s. No other layout check depends on the bench. The bench still runs resets with one seed, since it holds twelve runs and has twelve, so seeds 2 to 12 are checked only by hand as above. In both phases of the resets run that read IDCODE after trst_n, the first rising edge after the release samples the TMS level that the run holds, not one that the driver drives. The driver's own levels begin at the second edge in the trst_n phase in mid-traffic and about three cycles after the release in the joint reset.
+Sign-off's gate-level check was then run with the fixed driver on a build of the final layout (commit 7d4f84d), and passed 24 of 24 in 194 s. The power check takes its activity from the mbist and workload runs, which draw no random start, and the bench's figures are unchanged, so it was not run again. The bench still runs resets with one seed, since it holds twelve runs and has twelve, so seeds 2 to 12 are checked only by hand as above. In both phases of the resets run that read IDCODE after trst_n, the first rising edge after the release samples the TMS level that the run holds, not one that the driver drives. The driver's own levels begin at the second edge in the trst_n phase in mid-traffic and about three cycles after the release in the joint reset.
