@@ -96,6 +96,53 @@ package sram_fault_pkg;
     return next;
   endfunction
 
+  function automatic bit active(fault_t fault, bit port_a, bit port_b);
+    return fault.port == BOTH_PORTS || (fault.port == PORT_A && port_a) || (fault.port == PORT_B && port_b);
+  endfunction
+
+  // FAULT LAYER
+  // Each macro model holds one layer and steps it on its core's storage at every falling clock edge. The layer
+  // keeps the faults that name the model's memory, each with its two words as the last step left them.
+  class fault_layer #(int WIDTH = 64);
+    string       path;
+    int unsigned seen_version = 0;
+    int          mine[$];
+    words_t      last[$];
+
+    function new(string path);
+      this.path = path;
+    endfunction
+
+    function words_t read_words(ref logic [WIDTH-1:0] storage [0:511], input fault_t fault);
+      words_t words;
+      words.target = 64'(storage[fault.address]);
+      words.other = 64'(storage[fault.other_address]);
+      return words;
+    endfunction
+
+    function void step(ref logic [WIDTH-1:0] storage [0:511], input bit port_a, input bit port_b);
+      if (version != seen_version) begin
+        seen_version = version;
+        mine.delete();
+        last.delete();
+        foreach (faults[i])
+          if (names(path, faults[i].memory)) begin
+            mine.push_back(i);
+            last.push_back(read_words(storage, faults[i]));
+          end
+      end
+
+      foreach (mine[k]) begin
+        fault_t fault = faults[mine[k]];
+        words_t now = read_words(storage, fault);
+        words_t next = act(fault, active(fault, port_a, port_b), now, last[k]);
+        if (next.target !== now.target) storage[fault.address] = next.target[WIDTH-1:0];
+        if (next.other !== now.other) storage[fault.other_address] = next.other[WIDTH-1:0];
+        last[k] = next;
+      end
+    endfunction
+  endclass
+
 endpackage
 
 // SINGLE-PORT CORE
@@ -132,50 +179,9 @@ module sram_1p_model #(parameter int WIDTH = 64) (
   );
 
   // FAULT LAYER
-  string                  path;
-  int unsigned            seen_version = 0;
-  int                     mine[$];
-  sram_fault_pkg::words_t last[$];
+  sram_fault_pkg::fault_layer #(WIDTH) layer = new($sformatf("%m"));
 
-  initial path = $sformatf("%m");
-
-  function automatic sram_fault_pkg::words_t read_words(sram_fault_pkg::fault_t fault);
-    sram_fault_pkg::words_t words;
-    words.target = 64'(i_SRAM_1P_behavioral_bm_bist.memory[fault.address]);
-    words.other = 64'(i_SRAM_1P_behavioral_bm_bist.memory[fault.other_address]);
-    return words;
-  endfunction
-
-  function automatic bit port_active(sram_fault_pkg::fault_t fault);
-    return fault.port == sram_fault_pkg::BOTH_PORTS || (fault.port == sram_fault_pkg::PORT_A && A_BIST_EN === 1'b1);
-  endfunction
-
-  always @(negedge A_CLK) begin
-    if (sram_fault_pkg::version != seen_version) begin
-      seen_version = sram_fault_pkg::version;
-      mine.delete();
-      last.delete();
-      foreach (sram_fault_pkg::faults[i])
-        if (sram_fault_pkg::names(path, sram_fault_pkg::faults[i].memory)) begin
-          mine.push_back(i);
-          last.push_back(read_words(sram_fault_pkg::faults[i]));
-        end
-    end
-
-    foreach (mine[k]) begin
-      sram_fault_pkg::fault_t fault;
-      sram_fault_pkg::words_t now;
-      sram_fault_pkg::words_t next;
-      fault = sram_fault_pkg::faults[mine[k]];
-      now = read_words(fault);
-      next = sram_fault_pkg::act(fault, port_active(fault), now, last[k]);
-      if (next.target !== now.target)
-        i_SRAM_1P_behavioral_bm_bist.memory[fault.address] = next.target[WIDTH-1:0];
-      if (next.other !== now.other)
-        i_SRAM_1P_behavioral_bm_bist.memory[fault.other_address] = next.other[WIDTH-1:0];
-      last[k] = next;
-    end
-  end
+  always @(negedge A_CLK) layer.step(i_SRAM_1P_behavioral_bm_bist.memory, A_BIST_EN === 1'b1, 1'b0);
 
 endmodule
 
@@ -232,51 +238,9 @@ module sram_2p_model #(parameter int WIDTH = 16) (
   );
 
   // FAULT LAYER
-  string                  path;
-  int unsigned            seen_version = 0;
-  int                     mine[$];
-  sram_fault_pkg::words_t last[$];
+  sram_fault_pkg::fault_layer #(WIDTH) layer = new($sformatf("%m"));
 
-  initial path = $sformatf("%m");
-
-  function automatic sram_fault_pkg::words_t read_words(sram_fault_pkg::fault_t fault);
-    sram_fault_pkg::words_t words;
-    words.target = 64'(i_SRAM_2P_behavioral_bm_bist.mem_arr[fault.address]);
-    words.other = 64'(i_SRAM_2P_behavioral_bm_bist.mem_arr[fault.other_address]);
-    return words;
-  endfunction
-
-  function automatic bit port_active(sram_fault_pkg::fault_t fault);
-    return fault.port == sram_fault_pkg::BOTH_PORTS || (fault.port == sram_fault_pkg::PORT_A && A_BIST_EN === 1'b1)
-        || (fault.port == sram_fault_pkg::PORT_B && B_BIST_EN === 1'b1);
-  endfunction
-
-  always @(negedge A_CLK) begin
-    if (sram_fault_pkg::version != seen_version) begin
-      seen_version = sram_fault_pkg::version;
-      mine.delete();
-      last.delete();
-      foreach (sram_fault_pkg::faults[i])
-        if (sram_fault_pkg::names(path, sram_fault_pkg::faults[i].memory)) begin
-          mine.push_back(i);
-          last.push_back(read_words(sram_fault_pkg::faults[i]));
-        end
-    end
-
-    foreach (mine[k]) begin
-      sram_fault_pkg::fault_t fault;
-      sram_fault_pkg::words_t now;
-      sram_fault_pkg::words_t next;
-      fault = sram_fault_pkg::faults[mine[k]];
-      now = read_words(fault);
-      next = sram_fault_pkg::act(fault, port_active(fault), now, last[k]);
-      if (next.target !== now.target)
-        i_SRAM_2P_behavioral_bm_bist.mem_arr[fault.address] = next.target[WIDTH-1:0];
-      if (next.other !== now.other)
-        i_SRAM_2P_behavioral_bm_bist.mem_arr[fault.other_address] = next.other[WIDTH-1:0];
-      last[k] = next;
-    end
-  end
+  always @(negedge A_CLK) layer.step(i_SRAM_2P_behavioral_bm_bist.mem_arr, A_BIST_EN === 1'b1, B_BIST_EN === 1'b1);
 
 endmodule
 
