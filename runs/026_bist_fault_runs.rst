@@ -156,3 +156,35 @@ From the repository root, with ``build/flow`` a link to the flow build of run 01
     signoff run signoff/pktbuf.toml --only gatesim --out build/gatesim-1
     signoff run signoff/pktbuf.toml --only macros --out build/macros-1
     signoff run signoff/pktbuf.toml --only power --out build/power-1
+
+Models
+------
+
+The one- and two-port models now share one fault layer. The bookkeeping of the listed faults and the step of each fault at the falling clock edge are a class of ``sram_fault_pkg`` (``fault_layer``). Each model holds one layer and steps it on its own core's storage with the BIST enables of its ports, and a one-port model gives 0 for port B, so a port B fault never acts there, as before. Before the checks below, the old and new models ran side by side in a scratch bench, in the four-state simulator and in Verilator, with random accesses and random fault lists of every class (three seeds each, 20,000 cycles), and their outputs and storage never differed.
+
+The checks were run again on the final layout's build, with these lines:
+
+=================================================  ====================================================================
+check                                              result
+=================================================  ====================================================================
+``--only lock,design,bench,coverage,mutants``      5 passed, mutants 29 of 30 and 19 of 20, lines 98.85%, branches
+                                                   98.153%, ``bench_cycles=84830`` and every bench figure unchanged
+``--only gatesim``                                 ``PASS  gatesim      24 of 24 items passed``
+``--only macros,power``                            ``PASS  macros       23 of 23 items passed``, ``power_mw=116.95``
+``make check-assertions``                          ``runs: 12 passed, 0 failed``
+``make check-bist``, final netlist                 ``22 passed, 0 failed``, with the masks of the table above
+``make check-bist-sdf``, slow-corner SPEF          ``22 passed, 0 failed``, with the same masks
+=================================================  ====================================================================
+
+To see that the checks run the shared layer, ``make check-bist`` was given a scratch copy of the models (``SRAM_MODELS`` on the command line) whose layer never writes the cell of a stuck-at fault::
+
+    PASS good: MBIST_STATUS fail bits 0x0000 (0x0000 expected)
+    FAIL stuck: MBIST_STATUS fail bits 0x0000 (0x1fff expected)
+    FAIL port_a: MBIST_STATUS fail bits 0x0000 (0x0c00 expected)
+    FAIL port_b: MBIST_STATUS fail bits 0x0000 (0x0c00 expected)
+    PASS transition: MBIST_STATUS fail bits 0x0904 (0x0904 expected)
+    PASS address: MBIST_STATUS fail bits 0x1440 (0x1440 expected)
+    PASS coupling: MBIST_STATUS fail bits 0x0280 (0x0280 expected)
+    19 passed, 3 failed
+
+The stuck-at faults of both kinds of model went unflagged, and the other classes still were. A whole sign-off run was not made for this change.
