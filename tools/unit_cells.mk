@@ -19,7 +19,7 @@ $(UNIT_CELLS_DIR)/files.f: $(RTL_FILES)
 	@mkdir -p $(UNIT_CELLS_DIR)
 	printf '%s\n' $(abspath $(RTL_FILES)) > $@
 
-$(UNIT_CELLS_DIR)/%.cells: $(UNIT_CELLS_DIR)/files.f tools/unit_cells.tcl tools/unit_cells.mk
+$(UNIT_CELLS_DIR)/%.cells: $(UNIT_CELLS_DIR)/files.f tools/unit_cells.tcl tools/synth_rules.tcl tools/unit_cells.mk
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAMS="$(SRAMS)" SYNTH_THREADS=$(TOOL_THREADS) UNIT_CLOCKS="$(UNIT_CLOCKS)" \
 	  $(GATESYN) tools/unit_cells.tcl $* $(UNIT_CELLS_DIR)/files.f $@ "$(call unit_parameters,$*)" "$(call unit_blackboxes,$*)" \
 	  > $(UNIT_CELLS_DIR)/$*.log 2>&1 || { tail -20 $(UNIT_CELLS_DIR)/$*.log; exit 1; }

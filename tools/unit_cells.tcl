@@ -1,33 +1,8 @@
 lassign $argv top file_list result parameters blackboxes
-set platform $::env(PLATFORM_DIR)
-set sram_dir $::env(SRAM_DIR)
 
-# LIBRARIES
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach sram $::env(SRAMS) {
-  read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
-}
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-set_thread_count $::env(SYNTH_THREADS)
+# RULES OF THE CHIP'S SYNTHESIS
+source [file join [file dirname [info script]] synth_rules.tcl]
 
-# CELLS AND REGISTERS
-# Both as in the chip's synthesis script, so that a unit alone is built by the same rules.
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
-
-# DESIGN
-set files {}
-set list [open $file_list]
-foreach line [split [read $list] "\n"] {
-  if {[string trim $line] ne ""} {
-    lappend files [string trim $line]
-  }
-}
-close $list
 set options {}
 foreach parameter $parameters {
   lappend options -parameter $parameter
