@@ -29,7 +29,7 @@ CONSTRAINTS = $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 
 # SYNTHESIS
 SYNTH_DIR = $(FLOW_BUILD)/synth
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SRAMS)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/synth_rules.tcl tools/tools.mk,$(SRAMS)))
 
 synth: $(SYNTH_NETLIST_FILES)
 
