@@ -1,7 +1,7 @@
 Sign-off checks on the final layout
 ===================================
 
-The layout with the cleared IR hot spots (run 029) and the board loads of run 028 was rebuilt from an empty build folder, and sign-off's checks were run on it group by group, each with its own ``--out``, beside the bench and memory-test work that was merged into the same commit. A clone of commit ba21a31 built from another empty build folder gave the same filled GDS (digest f187cd05, 16,803,539 records), so every result below holds for that commit. A whole ``signoff run signoff/pktbuf.toml`` has not been made on this layout: it takes about 5.5 hours.
+The layout with the cleared IR hot spots (run 029) and the board loads of run 028 was rebuilt from an empty build folder, and sign-off's checks were run on it group by group, each with its own ``--out``, beside the bench and memory-test work that was merged into the same commit. A clone of commit ba21a31 built from another empty build folder gave the same filled GDS (digest f187cd05, 16,803,539 records), so every result below holds for that commit. Commit cc32659, which reads the synthesis rules from one shared file, was built from an empty folder too and gave the same netlist and the same GDS digest. A whole ``signoff run signoff/pktbuf.toml`` has not been made on this layout: it takes about 5.5 hours.
 
 Results
 -------
