@@ -74,10 +74,32 @@ check-bist-sdf             22 of 22 marches with the slow corner's delays at 117
 check-handoff              every view read back; slow model setup 0.201 ns against its session's 0.201
 ========================== ===============================================================================
 
+DRC
+---
+
+The DRC check ran on the filled GDS of the same build, with the kit's main deck, its density deck and all six extra rule groups, four decks at a time on one thread each, in a run of its own (``--only drc``):
+
+::
+
+    PASS  drc          3 of 3 items passed, 17208 s
+    note: not counted: 1082 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2 ... Pad.fR_TM2)
+
+=========================== ============ =========
+deck                        time         markers
+=========================== ============ =========
+extra rule group 0          4 h 36 min   0
+extra rule group 4          3 h 21 min   0
+density                     1 h 24 min   0
+extra rule groups 1, 2, 3   21, 20, 17 min 0
+extra rule group 5          11 min       0
+main deck (tiled tables)    10 to 11 min 0, and the 1,082 Pad.fR markers sign-off does not count
+=========================== ============ =========
+
+The slowest deck, extra group 0, took 4 h 36 min, against 4 h 54 min in run 018. With patience 3 its time-out is 9 hours, so it has almost twice its time in hand. The whole check took 4 h 47 min.
+
 Not run here
 ------------
 
-* The DRC check on the filled GDS was started at the same time as the others, with every deck and the six extra rule groups. Its result is given below when it ends.
 * The whole run. ``make record`` wrote ``runs/signoff.csv`` from the clone's build, and a run of the recorded checks with goals and record on the same build then passed (``--only bench,size,placement,routing,power,slack,constrained,exceptions,goals,record``):
 
 ::
