@@ -84,16 +84,16 @@ The DRC check ran on the filled GDS of the same build, with the kit's main deck,
     PASS  drc          3 of 3 items passed, 17208 s
     note: not counted: 1082 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2 ... Pad.fR_TM2)
 
-=========================== ============ =========
-deck                        time         markers
-=========================== ============ =========
-extra rule group 0          4 h 36 min   0
-extra rule group 4          3 h 21 min   0
-density                     1 h 24 min   0
-extra rule groups 1, 2, 3   21, 20, 17 min 0
-extra rule group 5          11 min       0
-main deck (tiled tables)    10 to 11 min 0, and the 1,082 Pad.fR markers sign-off does not count
-=========================== ============ =========
+=========================== ================ =================================================
+deck                        time             markers
+=========================== ================ =================================================
+extra rule group 0          4 h 36 min       0
+extra rule group 4          3 h 21 min       0
+density                     1 h 24 min       0
+extra rule groups 1, 2, 3   21, 20, 17 min   0
+extra rule group 5          11 min           0
+main deck (tiled tables)    7 to 11 min      1,082 Pad.fR, which sign-off notes and does not count
+=========================== ================ =================================================
 
 The slowest deck, extra group 0, took 4 h 36 min, against 4 h 54 min in run 018. With patience 3 its time-out is 9 hours, so it has almost twice its time in hand. The whole check took 4 h 47 min.
 
