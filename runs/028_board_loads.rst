@@ -20,15 +20,15 @@ The MDIO driver
 
 The PHYs drive MDIO with their own I/O cells into the bus, so a standard cell is the wrong model of that driver: any of them is rated for a small fraction of a board net. Three models were tried on the routed layout of run 018, each with the new loads, by ``signoff run signoff/pktbuf.toml --only sdc,electrical`` in a folder of its own.
 
-=============================================== ============================================================== ==========================
-model of the MDIO board driver                  result                                                         accepted
-=============================================== ============================================================== ==========================
-the kit's sg13g2_IOPadInOut4mA as driving cell  sdc: "mdio: driven by sg13g2_IOPadInOut4mA, and the            no
-                                                specification has sg13g2_buf_4"; electrical: 9,713 fF on mdio
-                                                against the pad's own 599.8 fF rating
-a drive resistance of 50 ohm (set_drive)        sdc: "mdio: no set_driving_cell for both edges, min and max"   no
-the edge at the pin, 2 ns (set_input_transition) sdc 31 of 31, electrical 28 of 29 (only the stale pending row) yes
-=============================================== ============================================================== ==========================
+================================================= ============================================================== ==========================
+model of the MDIO board driver                    result                                                         accepted
+================================================= ============================================================== ==========================
+the kit's sg13g2_IOPadInOut4mA as driving cell    sdc: "mdio: driven by sg13g2_IOPadInOut4mA, and the            no
+                                                  specification has sg13g2_buf_4"; electrical: 9,713 fF on mdio
+                                                  against the pad's own 599.8 fF rating
+a drive resistance of 50 ohm (set_drive)          sdc: "mdio: no set_driving_cell for both edges, min and max"   no
+the edge at the pin, 2 ns (set_input_transition)  sdc 31 of 31, electrical 28 of 29 (only the stale pending row) yes
+================================================= ============================================================== ==========================
 
 An edge at the pin is what a board gives a chip, whatever drives it, and the timing tables of the MDIO pad's input (pad to p2c) run from 0.12 to 3.5 ns of input transition. We give MDIO an edge of 3 ns, the slowest that the board may present, and state it in `Interface`. The other inputs keep the four-times buffer.
 
