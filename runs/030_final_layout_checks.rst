@@ -107,4 +107,4 @@ Not run here
     PASS  goals        2 of 2 items passed, 0 s
     PASS  record       27 of 27 items passed, 0 s
 
-``make ci`` (through ``.ci/run``) passed from a fresh clone with an empty HOME, in 7 min 21 s at commit d4e1b8b in 5 min 47 s at commit 9948e05, after the TAP driver fix of run 031 and the shared fault layer of the SRAM models, and in 5 min 45 s at commit 415a838, after the synthesis rules were joined.
+``make ci`` (through ``.ci/run``) passed from a fresh clone with an empty HOME, in 7 min 21 s at commit d4e1b8b, in 5 min 47 s at commit 9948e05, after the TAP driver fix of run 031 and the shared fault layer of the SRAM models, and in 5 min 45 s at commit 415a838, after the synthesis rules were joined.
