@@ -123,7 +123,23 @@ The release run
 
 Every other check passed with the same items as in the whole run. At a release of over 10,000 cells sign-off leaves out the kit's extra rule groups, which the whole run above ran and passed on the same GDS.
 
+The release commit
+------------------
+
+Release 1.0 is commit c227ed3, which adds the declaration to the README and changes no build input. A fresh clone of it was given an empty build folder, and ``make final fill timing-final`` rebuilt the layout in 9 minutes to the same filled GDS (digest f187cd054a3bb456, 16,803,539 records). On that build, every check of sign-off except DRC ran in one ``--only`` run with its own ``--out``, the broadcast workload's power and drop in another, and the own checks with the commands of ``make signoff``:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        60 of 60 items passed, 283 s
+    PASS  lvs          29 of 29 items passed, 2108 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PARTIAL pktbuf (not signed off): 29 passed; not run: frozen, drc, rebuilt, levels, faults
+
+All 29 checks passed, and all 138 figures that both runs measured equal those of the whole run above, except the simulator's run time. The workload run gave 76.79 mW and 4.44 and 3.62 mV again, and every own check passed with the figures of the table above.
+
 Not run here
 ------------
 
-``make signoff`` from a fresh clone of the commit that declares release 1.0 has not been run. That commit changes only the README and the run records, and is to be checked by a run of its own.
+DRC was not run at the release commit, so its ``make signoff`` as a whole, which would take about 6 hours, is still to be made. The GDS that DRC would read has the digest of the GDS that passed DRC with every deck in the whole run above and in the release run.
