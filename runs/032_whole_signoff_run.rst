@@ -143,3 +143,5 @@ Not run here
 ------------
 
 DRC was not run at the release commit, so its ``make signoff`` as a whole, which would take about 6 hours, is still to be made. The GDS that DRC would read has the digest of the GDS that passed DRC with every deck in the whole run above and in the release run.
+
+It was made afterwards, alone on the machine, in run 033: ``SIGNOFF PASS`` with 30 checks at the release commit and the figures of this run.

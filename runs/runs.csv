@@ -30,6 +30,7 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 029,pktbuf,ECO,0.152,0.000,0.050,0,,,rebuilt with ring 14 um and TopMetal2 straps 6 um; flow timing; no IR hot spot left; BIST VDD 7.25 mV VSS 6.21 mV at own power
 025,pktbuf,bench,,,,,,,crossing assertions bound to every rst_sync and cdc_word; make check-assertions 12 of 12 runs; mutants 28 of 30 and 19 of 20 (from 26 and 17)
 026,pktbuf,bist,,,,,,,faulty-memory marches on the final netlist flagged exactly (22 of 22); with slow-corner SDF at 117.5 MHz 22 of 22; a stuck comparator bit fails 2 marches; mutant 15 caught
-030,pktbuf,sign-off checks,0.141,0.000,0.064,0,0,1104258,final layout check by check at ba21a31; all pass, goals, record and drc with all extra groups (4.8 h) included; mutants 29 of 30 and 19 of 20; LVS 29 of 29
+030,pktbuf,sign-off checks,0.141,0.000,0.064,0,0,1104258,"final layout check by check at ba21a31; all pass, goals, record and drc with all extra groups (4.8 h) included; mutants 29 of 30 and 19 of 20; LVS 29 of 29"
 031,pktbuf,bench,,,,,,,resets run failed with seeds 5 and 12 (TAP driver late random TMS inside the joint reset); driver fixed; resets seeds 1 to 12 pass; make check-assertions 12 of 12; mutants 29 of 30 and 19 of 20
-032,pktbuf,whole sign-off,0.141,0.000,0.064,0,0,1104258,whole signoff run at 724707f from an empty build folder; SIGNOFF PASS with 29 checks; drc with all extra groups; whole run 5.2 h; record 28 of 28 with no figure moved; own checks of make signoff pass; --release on a second clone of the same commit SIGNOFF PASS with 30 checks (extra rule groups left out at a release); release commit c227ed3 from a fresh clone: same GDS, all checks but drc pass with the same figures, own checks pass
+032,pktbuf,whole sign-off,0.141,0.000,0.064,0,0,1104258,"whole signoff run at 724707f from an empty build folder; SIGNOFF PASS with 29 checks; drc with all extra groups; whole run 5.2 h; record 28 of 28 with no figure moved; own checks of make signoff pass; --release on a second clone of the same commit SIGNOFF PASS with 30 checks (extra rule groups left out at a release); release commit c227ed3 from a fresh clone: same GDS, all checks but drc pass with the same figures, own checks pass"
+033,pktbuf,make signoff at release,0.141,0.000,0.064,0,0,1104258,make signoff from a fresh clone of release commit c227ed3 with an empty build folder and the locked limits beside it; same GDS digest; SIGNOFF PASS with 30 checks (lock 2 of 2; drc with all extra groups; record 28 of 28); 139 of 140 report figures equal to run 032 (only the simulator run time differs); workload run and own checks pass with the same figures; run 4.2 h alone; make signoff 4.6 h
