@@ -57,7 +57,15 @@ The tri-state and bidirectional pads are characterized to 10 pF, bond metal incl
 Clocks and resets
 -----------------
 
-The three clocks are mutually asynchronous. Every input clock must run whenever its domain is expected to act.
+The three clocks are mutually asynchronous. Every input clock must run whenever its domain is expected to act. Timing is closed for each clock at its nominal period with a 50% duty cycle, and jitter is covered up to the clock's setup uncertainty. Hold uncertainty is 0.05 ns on every clock. ref_clk must also meet the RMII requirement for the reference clock, 50 MHz within 50 ppm.
+
+======= ========================================== ===============================
+clock   nominal period                             setup uncertainty
+======= ========================================== ===============================
+clk     8.5106 ns (117.5 MHz), 40 ns in scan shift 0.2553 ns, 1.2 ns in scan shift
+ref_clk 20 ns (50 MHz)                             0.6 ns
+tck     40 ns (25 MHz)                             1.2 ns
+======= ========================================== ===============================
 
 =============== ===================================== ======================== ===============================================
 reset           clears                                minimum length           after it ends
@@ -72,9 +80,9 @@ A reset of one domain alone behaves as follows.
 
 * rst_n clears all switch state, the registers included. The TAP keeps its state. If MBIST_RUN is still set when rst_n ends, a new march starts.
 * trst_n clears the TAP. A march in progress is aborted, and the switch must then be reset by rst_n before traffic.
-* A port reset drops the frame that port p is receiving and returns its cells. The copy that port p is sending is cut off at the pin and released as if it had been sent, so the frame's cells are freed when its last copy is done. Frames queued for port p stay queued and are sent after the reset, each from its start. Other ports are not disturbed. The transmitter starts a frame only from its first word, so no fragment leaves the port after the reset.
+* A port reset drops the frame that port p is receiving and returns its cells, and that frame counts in no counter. A frame of port p that has already ended but is not yet queued is dropped as well, and counts in RX_DROP, or in RX_ERR if it is errored. The copy that port p is sending is cut off at the pin and released as if it had been sent, so the frame's cells are freed when its last copy is done. Frames queued for port p stay queued and are sent after the reset, each from its start. Other ports are not disturbed. The transmitter starts a frame only from its first word, so no fragment leaves the port after the reset.
 
-A frame that a port is sending when rst_n or its port reset begins is cut off: TX_EN falls within 3 ref_clk cycles of the reset reaching the REF_CLK side, and the frame is never completed or resumed. The fragment ends without its FCS, so a receiver counts it as errored. While any part of a port is in reset, no word passes between its REF_CLK side and the core. A frame that begins at the pins before STATUS.READY is set, or while a memory test runs, is discarded whole. An SPI transaction may start in the first clk cycle after rst_n is released. A TAP operation may start on the first tck edge after trst_n is released.
+A frame that a port is sending when rst_n or its port reset begins is cut off: TX_EN falls within 3 ref_clk cycles of the reset reaching the REF_CLK side, and the frame is never completed or resumed. The fragment ends without its FCS, so a receiver counts it as errored. While any part of a port is in reset, no word passes between its REF_CLK side and the core. A frame whose first word (bytes 0 to 7) reaches the buffer before STATUS.READY is set, or from the start of a memory test until the next rst_n, is discarded whole. The MAC passes that word on once byte 8 is complete, and it reaches the buffer at most 1 ref_clk and 21 clk cycles (199 ns) after the rising edge of ref_clk that samples the last dibit of byte 8. An SPI transaction may start in the first clk cycle after rst_n is released. A TAP operation may start on the first tck edge after trst_n is released.
 
 Frames
 ------
@@ -82,7 +90,7 @@ Frames
 Receive
 ~~~~~~~
 
-The MAC takes one dibit per rising edge of ref_clk, rxd[0] first, and looks for the preamble (dibits 01) and the SFD (0xD5). A frame's bytes, least significant bit first, run from the destination address through the FCS. The frame ends when CRS_DV has been low on two consecutive dibits that start on a nibble boundary. CRS_DV toggling at the end of carrier (low on the first dibit of a nibble, high on the second) keeps the frame going, and those dibits are data. The two low dibits are not data.
+The MAC takes one dibit per rising edge of ref_clk, rxd[0] first, and looks for the preamble (dibits 01) and the SFD (0xD5). It starts a preamble on the first 01 dibit with CRS_DV high and recognizes the SFD by its last dibit (11), so a single 01 dibit before the SFD is enough. Between the two, 00 dibits are skipped, CRS_DV low on one dibit restarts the search, and a 10 dibit makes the MAC ignore the carrier until CRS_DV has been low on two dibits. A frame's bytes, least significant bit first, run from the destination address through the FCS. The frame ends when CRS_DV has been low on two consecutive dibits that start on a nibble boundary. CRS_DV toggling at the end of carrier (low on the first dibit of a nibble, high on the second) keeps the frame going, and those dibits are data. The two low dibits are not data. A frame whose SFD ends within 10 dibits after the second low dibit that ends the previous frame on the same port can be lost without a count. From 11 dibits on it is always received. A carrier that ends before the first whole byte after the SFD is not a frame and is not counted.
 
 A frame is errored, counted in RX_ERR and dropped when:
 
@@ -121,7 +129,7 @@ Egress scheduling
 
 When port p has no frame to send, it picks a class:
 
-* the highest non-empty class whose bit is set in PORT_CFG[p].STRICT, if any;
+* the highest non-empty class whose bit is set in PORT_CFG[p].STRICT, if any. A strict pick changes no credit and leaves the pointer unchanged;
 * otherwise weighted round robin over the non-empty classes that are not strict. Each class has a credit. When no such class has credit left, every class's credit is reloaded to its weight from WRR_WEIGHT[p] (a weight of 0 counts as 1). The pick is the first such class with credit, scanning upward and cyclically from a pointer. The pick costs one credit. The pointer stays on the picked class while it has credit left, and moves to the next class otherwise.
 
 A reload sets the credit of every class, strict and empty ones included. STRICT bits and PCP_MAP fields of classes at or above NUM_CLASSES read back as written, have no effect and are clamped where used. Reset and a port reset clear the credits and set the pointer to class 0. The oldest frame of the picked queue is sent. A copy cut off by a port reset is not counted in TX_OK.
@@ -129,7 +137,7 @@ A reload sets the credit of every class, strict and empty ones included. STRICT 
 Transmit
 ~~~~~~~~
 
-The MAC sends seven bytes of 0x55, the SFD 0xD5, the frame and its new FCS with TX_EN high, then keeps TX_EN low for at least 96 bit times (48 ref_clk cycles). Frames leave back to back with that gap when the port's queues are not empty, so an oversubscribed port runs at 100% of its line rate.
+The MAC sends seven bytes of 0x55, the SFD 0xD5, the frame and its new FCS with TX_EN high, then keeps TX_EN low for at least 96 bit times (48 ref_clk cycles). rst_n and a port reset also start the gap, so TX_EN stays low for at least 48 ref_clk cycles after a fragment too. Frames leave back to back with that gap when the port's queues are not empty, so an oversubscribed port runs at 100% of its line rate.
 
 Latency
 ~~~~~~~
@@ -152,7 +160,7 @@ bits       content
 25 to 56   data D[31:0]
 ========== ======================================================
 
-A write takes effect after bit 56 if spi_cs_n is still low then. A shorter transaction writes nothing. A read samples the register after bit 24. MISO carries D[31] from the falling edge after bit 24 on, and one bit per falling edge after that. MISO changes at most 4 clk cycles (34 ns) after the falling edge of SCK. MISO is driven while spi_cs_n is low (0 outside the data of a read) and is high impedance while spi_cs_n is high. spi_cs_n must stay high for at least 100 ns between transactions, and must fall at least 50 ns before the first rising edge of SCK.
+A write takes effect after bit 56 if spi_cs_n is still low then. A shorter transaction writes nothing. Bits after the 56th are ignored. A read samples the register after bit 24. MISO carries D[31] from the falling edge after bit 24 on, and one bit per falling edge after that. MISO changes at most 4 clk cycles (34 ns) after the falling edge of SCK. MISO is driven while spi_cs_n is low (0 outside the data of a read) and is high impedance while spi_cs_n is high. spi_cs_n must stay high for at least 100 ns between transactions, and must fall at least 50 ns before the first rising edge of SCK.
 
 Register map
 ~~~~~~~~~~~~
@@ -172,8 +180,8 @@ address        name             access   fields
 0x0007         FREE_ENTRIES     RO       [9:0] queue entries free for copies
 0x0008         FDB_MAC_LO       RW       [31:0] address bits 31:0 for a table command, or of the entry read
 0x0009         FDB_MAC_HI       RW       [15:0] address bits 47:32, [18:16] port; after a read command also [24] valid, [25] static, [27:26] age (read only)
-0x000A         FDB_CMD          RW       write: [1:0] op (1 add static, 2 delete, 3 read), [4] way, [24:16] index for a read; read: [8] busy, [10:9] status of the last command (0 done, 1 table full or address not found, 2 refused before READY)
-0x000B         MDIO_CMD         RW       write starts a transaction: [15:0] data, [20:16] register, [25:21] PHY address, [26] 1 write, 0 read; read: [15:0] data of the last read, [31] busy; a write while busy is ignored
+0x000A         FDB_CMD          RW       write: [1:0] op (1 add static, 2 delete, 3 read), [4] way, [24:16] index for a read; op 0 starts no command, and a write while busy is ignored; read: [8] busy, [10:9] status of the last command (0 done, 1 table full or address not found, 2 refused before READY or while a memory test runs), other bits read 0
+0x000B         MDIO_CMD         RW       write starts a transaction: [15:0] data, [20:16] register, [25:21] PHY address, [26] 1 write, 0 read; read: [15:0] data of the last read, [31] busy, other bits read 0; a write while busy is ignored
 0x000C         MBIST_STATUS     RO       [12:0] fail per memory, [13] done, [14] busy
 0x0010 + p     PORT_CFG[p]      RW       [2:0] default PCP of untagged frames (reset 0), [15:8] STRICT class mask (reset: only class NUM_CLASSES-1)
 0x0018 + p     WRR_WEIGHT[p]    RW       [4c+3:4c] weight of class c (reset c+1); fields of classes at or above NUM_CLASSES read 0
@@ -202,7 +210,7 @@ where S0 = A[8:0], S1 = A[17:9], S2 = A[26:18], S3 = A[35:27], S4 = A[44:36], S5
 * A lookup reads both ways and hits on a valid entry with the same address, way 0 first.
 * The source address of a good frame (FCS good, no RX_ER, legal length, stored whole) with a unicast source address is learned at the frame's end: a matching entry gets the new port and age 0, unless it is static; otherwise the address goes into an invalid way, way 0 first; otherwise it is not learned. An errored or truncated frame leaves the table unchanged.
 * When AGE_PERIOD is not 0, a tick every AGE_PERIOD x 1024 clk cycles starts a sweep of every entry. A valid non-static entry of age 3 is invalidated, and any other valid non-static entry ages by one. An address that is not seen is therefore removed 3 to 4 ticks after it was last learned.
-* Table commands: add static (the address and port in FDB_MAC_LO and FDB_MAC_HI; a matching entry becomes static with that port, or the address takes an invalid way, else status 1), delete (a matching entry is invalidated, static or not; status 1 if none), read (way and index; the entry appears in FDB_MAC_LO and FDB_MAC_HI). FDB_CMD.busy is set until the command is done. Commands before READY are refused with status 2.
+* Table commands: add static (the address and port in FDB_MAC_LO and FDB_MAC_HI; a matching entry becomes static with that port, or the address takes an invalid way, way 0 first, else status 1), delete (a matching entry is invalidated, static or not; status 1 if none), read (way and index; the entry appears in FDB_MAC_LO and FDB_MAC_HI). FDB_CMD.busy is set until the command is done. Commands before READY or while a memory test runs are refused with status 2.
 
 Lookups, learns, commands and the aging sweep are served by one arbiter in that priority order. When a lookup and a learn of one address are requested in the same cycle, the lookup sees the table as it was before the learn. A frame's own lookup, made at its first word, always comes before its own learn at its end. Writing AGE_PERIOD restarts the count to the next tick. An add static command on an existing entry also sets its age to 0. A deleted or aged-out entry keeps its other fields, with valid cleared, as a table read shows.
 
@@ -217,7 +225,7 @@ Test access
 JTAG TAP
 ~~~~~~~~
 
-The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register. Capture-IR loads 0001. There is no boundary-scan register.
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register. Capture-IR loads 0001. There is no boundary-scan register. A TAP reset, by trst_n or by tms held high, makes IDCODE the current instruction and clears MBIST_RUN and test mode. With tms high the TAP reaches Test-Logic-Reset within five tck cycles and is cleared on the next rising edge of tck, so six tck cycles with tms high reset it from any state.
 
 =========== ============== =====================================================================
 code        instruction    data register
@@ -232,7 +240,7 @@ code        instruction    data register
 Memory test
 ~~~~~~~~~~~
 
-Setting MBIST_RUN starts March C- (10 operations a word: w0 up; r0, w1 up; r1, w0 up; r0, w1 down; r1, w0 down; r0 up) on all 13 memories at once at the clk rate, port A of each two-port memory first and then port B. A full test takes about 10,300 clk cycles. When it ends, done is set and stays until MBIST_RUN is cleared or rst_n resets the engine. While rst_n is low, MBIST_STATUS reads 0. The fail bits are sticky and are cleared when a test starts. Bit order: 0 to 7 the buffer banks 0 to 7, 8 and 9 the address table ways 0 and 1, 10 the cell links, 11 the queue entries, 12 the descriptors. Clearing MBIST_RUN, or a TAP reset, aborts the test and leaves done at 0. The switch accepts no frame while the test runs, and must be reset by rst_n after it before traffic. A frame being sent when the test takes the memories is ended early with an inverted FCS, so that it is received as errored, and no port starts a frame from then until rst_n.
+Setting MBIST_RUN starts March C- (10 operations a word: w0 up; r0, w1 up; r1, w0 up; r0, w1 down; r1, w0 down; r0 up) on all 13 memories at once at the clk rate, port A of each two-port memory first and then port B. Writing 1 while MBIST_RUN is set starts no new march. Note that a read of MBIST_RUN passes Update-DR and writes the shifted-in bit back as the request, so it must shift in the value it is to keep. A full test takes about 10,300 clk cycles. When it ends, done is set and stays until MBIST_RUN is cleared or rst_n resets the engine. While rst_n is low, MBIST_STATUS reads 0. The fail bits are sticky and are cleared when a test starts. Bit order: 0 to 7 the buffer banks 0 to 7, 8 and 9 the address table ways 0 and 1, 10 the cell links, 11 the queue entries, 12 the descriptors. Clearing MBIST_RUN, or a TAP reset, aborts the test and leaves done at 0. The switch accepts no frame while the test runs, and must be reset by rst_n after it before traffic. A frame being sent when the test takes the memories is ended early with an inverted FCS, so that it is received as errored, and no port starts a frame from then until rst_n. A frame already being received when the test takes the memories is never sent, and which receive counter it reaches, if any, is not specified.
 
 Scan
 ~~~~

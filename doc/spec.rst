@@ -114,7 +114,7 @@ port reset p    PORT_RESET bit p           port p's MAC on both sides, its recei
                                            transmit and scheduler state               the core
 ==============  =========================  =========================================  =========================
 
-The minimum lengths cover every pipeline and handshake that each reset must clear. The rst_n length is 19 clk cycles and 8 REF_CLK cycles, so both rst_sync chains see it and every cdc_word is cleared on both sides at once. After rst_n the core builds the free-cell list, the free-entry list and the spare tails, and clears both ways of the address table (512 cycles, all in parallel). STATUS.READY is then set, at most 600 clk cycles after the core's reset ends. Until then, and while a memory test runs, frames that begin are discarded whole, and table commands are refused.
+The minimum lengths cover every pipeline and handshake that each reset must clear. The rst_n length of 160 ns is 8 REF_CLK cycles and 18.8 clk cycles, so at any phase it holds 8 rising edges of ref_clk and 18 or 19 of clk. Both rst_sync chains see it and every cdc_word is cleared on both sides at once. After rst_n the core builds the free-cell list, the free-entry list and the spare tails, and clears both ways of the address table (512 cycles, all in parallel). STATUS.READY is then set, at most 600 clk cycles after the core's reset ends. The wheel checks READY when it takes a frame's first word. ``mac_rx`` hands a full word on when the next byte is complete, so the first word is taken at most 1 REF_CLK and 21 clk cycles after byte 8 has been sampled (one REF_CLK to load the crossing, up to 4 clk cycles through it, up to 16 for the port's receive slot and one for the decision). A frame whose first word is taken before READY, or after a memory test has started and before the next rst_n, is discarded whole. Table commands are refused until READY and while a memory test runs.
 
 A port reset is timed by the core. The CSR holds ``port_rst`` for 32 clk cycles. In the core domain it is a synchronous clear of port p's state, so it is timed as data and cannot disturb the shared logic that keeps running. On the REF_CLK side it is an asynchronous reset through the MAC's own ``rst_sync``, requested for the first 24 of the 32 cycles. The REF_CLK side therefore leaves reset at least 8 clk cycles (68 ns, more than the two REF_CLK edges its synchronizer needs) before the core side does. While either side is in reset, the other side's crossing accepts no word. A port reset ends the frame being received as dropped and returns its cells. It clears ``tx_fetch``'s port state and the scheduler, and the copy being sent goes through the normal release path, so its cells are freed only when copies outstanding reach zero. Frames still queued for the port stay queued. ``mac_tx`` starts a frame only on a word with the start flag, so no fragment follows the reset.
 
@@ -218,7 +218,7 @@ Adjacent strap cells or strap ends over their budget count as one hot spot. A gr
 Test
 ----
 
-Scan flops (sg13g2_sdfrbpq_1) replace the plain ones after the floorplan, and eight chains are stitched by location after global placement, balanced within 5% in length. A chain that passes between the REF_CLK tree and the core tree does so through a lockup latch (sg13g2_dllrq_1). Clock gates are sg13g2_slgcp_1 with their test enable on the internal scan enable. No chain ends on a synchronizer's first stage.
+Scan flops (sg13g2_sdfrbpq_1) replace the plain ones after the floorplan, and eight chains are stitched by location after global placement, balanced within 5% in length. A chain that passes between the REF_CLK tree and the core tree does so through a lockup latch (sg13g2_dllrq_1). The chip has no clock gate. No chain ends on a synchronizer's first stage.
 
 The TAP has IDCODE, BYPASS, SCAN (sets test mode), MBIST_RUN and MBIST_STATUS. There is no boundary-scan register. ``mbist_ctrl`` runs March C- (10N) on all 13 SRAMs at once through their BIST ports at core speed. Each memory has a registered collar stage for address and control near it and a pipelined comparator on its DOUT register, with a sticky fail bit. Port B of each two-port memory is marched after port A.
 
