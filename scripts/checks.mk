@@ -1,5 +1,5 @@
-.PHONY: check-latency check-xprop check-assertions check-mdio-monitor check-scan check-bist check-bist-sdf check-utilization \
-	check-clocks
+.PHONY: check-latency check-xprop check-assertions check-status-crossing check-mdio-monitor check-scan check-bist \
+	check-bist-sdf check-utilization check-clocks
 
 CHECKS_BUILD ?= $(CURDIR)/build/checks
 PYTHON ?= python3
@@ -68,6 +68,23 @@ check-assertions:
 	    $(KIT_CELL_MODELS) $(SRAM_MODELS) $(ASSERT_DESIGN_FILES) $(BENCH_FILES) $(ASSERT_BINDS) $$(echo $$run | tr , ' '); \
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "runs: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# MBIST_STATUS ACROSS THE CLOCK DOMAINS
+# The TAP alone reads MBIST_STATUS as a modelled memory test ends, at two TCK rates and random phases against clk.
+# The engine drops busy and raises done on one clk edge, and a synchronizer model in place of sync_cell resolves its
+# first stage at random when its input moved just before the edge. No capture after busy may read busy 0 with done
+# 0 or with other fail bits. STATUS_TAP names the TAP under test, to show the check failing on another copy, and
+# STATUS_ARGS passes +trials=N or +seed=N.
+STATUS_BUILD = $(CHECKS_BUILD)/status_crossing
+STATUS_TAP ?= rtl/jtag_tap.sv
+STATUS_ARGS ?=
+STATUS_TIMEOUT = 300
+
+check-status-crossing:
+	rm -rf $(STATUS_BUILD) && mkdir -p $(STATUS_BUILD)
+	$(PYTHON) scripts/run_check.py --timeout $(STATUS_TIMEOUT) --need $(STATUS_TAP) --log $(STATUS_BUILD)/sim.log -- \
+	  $(FOUR_STATE_SIM) -Itests/common --top status_crossing_tb $(KIT_CELL_MODELS) tests/status_crossing/metastable_sync.sv \
+	  rtl/ctrl_buf.sv $(STATUS_TAP) tests/status_crossing/status_crossing_tb.sv $(STATUS_ARGS)
 
 # THE BENCH'S MDIO MONITOR
 # Known good and bad MDIO masters against the monitor that the bench uses. MDIO_PHY names the monitor under test.
