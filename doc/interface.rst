@@ -122,7 +122,7 @@ Buffer and admission
 
 The buffer holds 512 cells of 64 bytes, so a frame of n bytes takes ceil(n/64) cells. FREE_CELLS is 512 whenever no frame is stored. A frame that finds no free cell while it is received is dropped whole and counted in RX_DROP. Its cells return.
 
-Each (egress port, class) pair has one queue. A copy of a frame for port p is refused when port p's queues already hold PORT_LIMIT entries in all, or when no queue entry is free. A refused copy counts in QDROP[p][class]. Copies are admitted in ascending port order. A frame none of whose copies is admitted counts in RX_DROP, and a frame with at least one admitted copy counts in RX_OK. An errored frame counts in RX_ERR alone, whatever else happens to it, also before READY. A good frame that is discarded before READY, during a memory test or for want of a cell counts in RX_DROP and is not learned. A good frame dropped for an empty destination set or refused copies is still learned. A queue entry is freed when its frame is picked for sending, so PORT_LIMIT and FREE_ENTRIES do not count the copy being sent. There are 512 - 8 x NUM_CLASSES queue entries for copies (FREE_ENTRIES when idle).
+Each (egress port, class) pair has one queue. A copy of a frame for port p is refused when port p's queues already hold PORT_LIMIT entries in all, when with this frame they would hold more than 72 cells (three frames of maximum size), or when no queue entry is free. A refused copy counts in QDROP[p][class]. Copies are admitted in ascending port order. A frame none of whose copies is admitted counts in RX_DROP, and a frame with at least one admitted copy counts in RX_OK. An errored frame counts in RX_ERR alone, whatever else happens to it, also before READY. A good frame that is discarded before READY, during a memory test or for want of a cell counts in RX_DROP and is not learned. A good frame dropped for an empty destination set or refused copies is still learned. A queue entry is freed when its frame is picked for sending, so PORT_LIMIT and FREE_ENTRIES do not count the copy being sent. A copy's cells count against its port from its admission until its entry is read for sending, at most 3 clk cycles after the pick. The copies of one egress port therefore hold at most 96 cells, queued or being sent, and the frames being received at most 24 cells a port, so two congested egress ports leave at least 128 cells to the traffic between the other ports. There are 512 - 8 x NUM_CLASSES queue entries for copies (FREE_ENTRIES when idle).
 
 Egress scheduling
 ~~~~~~~~~~~~~~~~~

@@ -265,7 +265,7 @@ At the pins the receive side adds at most 3 REF_CLK cycles in ``mac_rx`` and its
 Bandwidth
 ~~~~~~~~~
 
-Minimum-size frames on all eight ports arrive at one frame every 99 core cycles in total. Each needs about three table accesses, one descriptor write, up to seven entry writes and one cell pop per 8 words. No control memory is above 20% busy, so arbitration affects latency only. Admission keeps at most PORT_LIMIT entries per egress port (48 by default, 384 for all ports, within the 480 entries for copies at four classes), so a congested port cannot take the entries that the others need.
+Minimum-size frames on all eight ports arrive at one frame every 99 core cycles in total. Each needs about three table accesses, one descriptor write, up to seven entry writes and one cell pop per 8 words. No control memory is above 20% busy, so arbitration affects latency only. Admission keeps at most PORT_LIMIT entries per egress port (48 by default, 384 for all ports, within the 480 entries for copies at four classes), so a congested port cannot take the entries that the others need. It also keeps at most 72 cells queued per egress port (three frames of 1,522 bytes). With the frame being sent, an egress port's copies hold at most 96 cells, and frames being received hold at most 24 cells a port, so two congested ports leave 128 of the 512 cells to the others.
 
 Power
 ~~~~~

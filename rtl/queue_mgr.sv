@@ -97,6 +97,9 @@ module queue_mgr #(
     return QUEUE_BITS'(port) * QUEUE_BITS'(NUM_CLASSES) + QUEUE_BITS'(klass);
   endfunction
 
+  // An egress port's queues hold at most three frames of maximum size in cells.
+  localparam logic [6:0] PORT_CELLS = 7'd72;
+
   function automatic logic [5:0] cells_of(logic [10:0] len);
     return {1'b0, len[10:6]} + 6'(|len[5:0]);
   endfunction
@@ -148,6 +151,7 @@ module queue_mgr #(
   logic [8:0]            queue_tail [NUM_QUEUES];
   logic [NUM_QUEUES-1:0] queue_busy;      // holds at least one entry
   logic [8:0]            port_total [8];
+  logic [6:0]            port_room [8];   // cells that port's queues may still take
 
   // dequeue stages
   logic                  deq1_v;
@@ -180,6 +184,7 @@ module queue_mgr #(
   logic [8:0]            commit_frame;
   logic [8:0]            commit_last;
   logic [10:0]           commit_len;
+  logic [5:0]            commit_cells;
   logic [CLASS_BITS-1:0] commit_class;
   logic [2:0]            commit_copies;
   logic [7:0]            commit_set;
@@ -719,6 +724,27 @@ module queue_mgr #(
     end
   end
 
+  // CELLS PER EGRESS PORT
+  // A copy's cells count against its port from its enqueue until its entry is
+  // read for sending, where the frame length is known again.
+  logic [5:0] deq_cells;
+
+  assign deq_cells = cells_of(dq_len);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 8; p++) begin
+        port_room[p] <= PORT_CELLS;
+      end
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        port_room[p] <= port_room[p]
+                      - ((enq_go & enq_hot[p]) ? 7'(commit_cells) : 7'd0)
+                      + ((deq3_v && deq3_port == 3'(p)) ? 7'(deq_cells) : 7'd0);
+      end
+    end
+  end
+
   // FREE COUNTS
   // Pops only move cells and entries into the prefetches, so the free counts
   // change with takes, pushes, enqueues and freed entries alone.
@@ -742,16 +768,19 @@ module queue_mgr #(
   logic [7:0] refused;
   logic [3:0] admitted_count;
   logic       frame_commit;
+  logic [5:0] frame_cells;
 
   always_comb begin
     fr_ready = (commit_state == CM_IDLE) & ~drop_push_v & (qdrop_set == 8'd0)
              & (ready_q | (fr_len == 11'd0));
     fr_accept = fr_valid & fr_ready;
     frame_good = fr_good & ~fr_err & ~fr_nobuf;
+    frame_cells = cells_of(fr_len);
     admitted = 8'd0;
     admitted_count = 4'd0;
     for (int p = 0; p < 8; p++) begin
-      if (frame_good && fr_dest[p] && !port_full[p] && 10'(admitted_count) < free_entries_q) begin
+      if (frame_good && fr_dest[p] && !port_full[p] && 7'(frame_cells) <= port_room[p]
+          && 10'(admitted_count) < free_entries_q) begin
         admitted[p] = 1'b1;
         admitted_count = admitted_count + 4'd1;
       end
@@ -767,6 +796,7 @@ module queue_mgr #(
       commit_frame <= 9'd0;
       commit_last <= 9'd0;
       commit_len <= 11'd0;
+      commit_cells <= 6'd0;
       commit_class <= '0;
       commit_copies <= 3'd0;
       commit_set <= 8'd0;
@@ -794,6 +824,7 @@ module queue_mgr #(
           commit_frame <= fr_first;
           commit_last <= fr_last;
           commit_len <= fr_len;
+          commit_cells <= frame_cells;
           commit_class <= fr_class;
           commit_copies <= admitted_count[2:0];
           commit_set <= admitted;
