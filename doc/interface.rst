@@ -188,7 +188,7 @@ address        name             access   fields
 0x0020 + 4p    RX_OK[p]         RO       frames of port p queued to at least one port
 0x0021 + 4p    RX_ERR[p]        RO       errored frames of port p (FCS, RX_ER, length)
 0x0022 + 4p    RX_DROP[p]       RO       good frames of port p dropped (no cell, not ready, no destination, every copy refused)
-0x0023 + 4p    TX_OK[p]         RO       frames sent by port p
+0x0023 + 4p    TX_OK[p]         RO       frames sent whole by port p, counted once the last FCS dibit has left the pin
 0x0040 + 8p+c  QDROP[p][c]      RO       copies for egress port p, class c, refused by admission (c < NUM_CLASSES)
 ============== ================ ======== ================================================================================
 

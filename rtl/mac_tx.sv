@@ -8,7 +8,8 @@ module mac_tx
   input  tx_word_t   word,
   output logic       word_take,
   output logic [1:0] txd,
-  output logic       tx_en
+  output logic       tx_en,
+  output logic       frame_sent
 );
 
   localparam logic [5:0] PREAMBLE_DIBITS = 6'd30;  // 31 dibits after the one sent from IDLE
@@ -137,6 +138,17 @@ module mac_tx
     .dibit  (crc_dibit),
     .crc    (crc)
   );
+
+  // FRAME SENT
+  // Raised while the last FCS dibit of a frame with a good FCS is at the pin. A
+  // port reset in that cycle clears it, so only a whole frame is reported.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_sent <= 1'b0;
+    end else begin
+      frame_sent <= (state == FCS) && count_done && !fcs_invert;
+    end
+  end
 
   // RMII OUTPUTS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -78,6 +78,7 @@ module pktbuf_core
   logic [7:0]  tx_load;
   tx_word_t    tx_word;
   logic [15:0] mac_txd;
+  logic [7:0]  tx_sent;
 
   for (genvar p = 0; p < 8; p++) begin : g_port
     rmii_mac u_mac (
@@ -99,7 +100,8 @@ module pktbuf_core
       .rx_take(rx_take[p]),
       .tx_ready(tx_ready[p]),
       .tx_load(tx_load[p]),
-      .tx_word(tx_word)
+      .tx_word(tx_word),
+      .tx_sent(tx_sent[p])
     );
 
     // Chain p leaves on the even dibit bit of port p in test mode.
@@ -377,7 +379,6 @@ module pktbuf_core
   logic [7:0]             ev_rx_ok;
   logic [7:0]             ev_rx_err;
   logic [7:0]             ev_rx_drop;
-  logic [7:0]             ev_tx_ok;
   logic                   ev_qdrop_valid;
   logic [2:0]             ev_qdrop_port;
   logic [2:0]             ev_qdrop_class;
@@ -526,8 +527,7 @@ module pktbuf_core
     .link_b_men(link_b_men),
     .link_b_ren(link_b_ren),
     .link_b_addr(link_b_addr),
-    .link_b_dout(link_b_dout),
-    .ev_tx_ok(ev_tx_ok)
+    .link_b_dout(link_b_dout)
   );
 
   // The link memory's port B only reads, and the queue entry memory reads on B and writes on A.
@@ -598,7 +598,7 @@ module pktbuf_core
     .ev_rx_ok(ev_rx_ok),
     .ev_rx_err(ev_rx_err),
     .ev_rx_drop(ev_rx_drop),
-    .ev_tx_ok(ev_tx_ok),
+    .ev_tx_ok(tx_sent),
     .ev_qdrop_valid(ev_qdrop_valid),
     .ev_qdrop_port(ev_qdrop_port),
     .ev_qdrop_class(ev_qdrop_class),

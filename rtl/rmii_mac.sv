@@ -20,7 +20,8 @@ module rmii_mac
   input  logic       rx_take,
   output logic       tx_ready,
   input  logic       tx_load,
-  input  tx_word_t   tx_word
+  input  tx_word_t   tx_word,
+  output logic       tx_sent
 );
 
   logic     port_arst_n;
@@ -31,6 +32,10 @@ module rmii_mac
   logic     tx_valid;
   tx_word_t tx_in;
   logic     tx_take;
+  logic     frame_sent;
+  logic     sent_toggle;   // REF_CLK side, outside the port reset
+  logic     sent_sync;
+  logic     sent_seen;
 
   // REF_CLK RESET
   assign port_arst_n = ref_rst_n & !port_rst_req;
@@ -97,7 +102,36 @@ module rmii_mac
     .word       (tx_in),
     .word_take  (tx_take),
     .txd        (rmii_txd),
-    .tx_en      (rmii_tx_en)
+    .tx_en      (rmii_tx_en),
+    .frame_sent (frame_sent)
   );
+
+  // SENT FRAMES
+  // Each whole frame at the pin flips a toggle that only rst_n clears, so a
+  // port reset on either side can neither count nor lose a frame.
+  always_ff @(posedge ref_clk or negedge ref_rst_n) begin
+    if (!ref_rst_n) begin
+      sent_toggle <= 1'b0;
+    end else if (frame_sent) begin
+      sent_toggle <= ~sent_toggle;
+    end
+  end
+
+  sync_cell u_sent_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (sent_toggle),
+    .q     (sent_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_seen <= 1'b0;
+      tx_sent   <= 1'b0;
+    end else begin
+      sent_seen <= sent_sync;
+      tx_sent   <= sent_sync ^ sent_seen;
+    end
+  end
 
 endmodule

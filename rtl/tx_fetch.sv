@@ -30,9 +30,7 @@ module tx_fetch (
   output logic        link_b_men,
   output logic        link_b_ren,
   output logic [8:0]  link_b_addr,
-  input  logic [15:0] link_b_dout,
-
-  output logic [7:0]  ev_tx_ok
+  input  logic [15:0] link_b_dout
 );
 
   // PORT STATE
@@ -170,10 +168,7 @@ module tx_fetch (
         next_q[p] <= 9'd0;
         bank_q[p] <= 3'd0;
         last_q[p] <= 11'd0;
-        ev_tx_ok[p] <= 1'b0;
       end else begin
-        ev_tx_ok[p] <= 1'b0;
-
         // grant, response and release
         if (pick_grant[p]) begin
           expect_q[p] <= 1'b1;
@@ -226,7 +221,6 @@ module tx_fetch (
             active_q[p] <= 1'b0;
             release_q[p] <= 1'b1;
             sof_q[p] <= 1'b0;
-            ev_tx_ok[p] <= 1'b1;
           end else if (ack) begin
             sof_q[p] <= 1'b0;
             bank_q[p] <= bank_q[p] + 3'd1;

@@ -143,8 +143,9 @@ reason = "SPI and MDIO pins are asynchronous to every clock and each enters thro
 scheme = "synchroniser"
 from = ["u_core.g_port[*].u_mac.u_rx_cdc.request", "u_core.g_port[*].u_mac.u_rx_cdc.acknowledge",
         "u_core.g_port[*].u_mac.u_tx_cdc.request", "u_core.g_port[*].u_mac.u_tx_cdc.acknowledge",
+        "u_core.g_port[*].u_mac.sent_toggle",
         "u_core.u_mbist.busy", "u_core.u_mbist.done", "u_core.u_tap.mbist_run"]
-reason = "request and acknowledge toggles of the MAC word crossings between REF_CLK and the core clock, and the memory test's run, busy and done levels between TCK and the core clock"
+reason = "request and acknowledge toggles of the MAC word crossings between REF_CLK and the core clock, the toggle of each frame sent whole from REF_CLK to the core clock, and the memory test's run, busy and done levels between TCK and the core clock"
 
 [[crossing]]
 scheme = "qualified"
