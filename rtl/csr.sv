@@ -18,6 +18,7 @@ module csr #(
 
   // CONFIGURATION
   output logic [23:0] age_period,
+  output logic        age_restart,
   output logic [8:0]  port_limit,
   output logic [2:0]  pcp_map [8],
   output logic [2:0]  port_pcp [8],
@@ -153,6 +154,15 @@ module csr #(
   logic        entry_valid;
   logic        entry_static;
   logic [1:0]  entry_age;
+
+  // A write of AGE_PERIOD restarts the aging count in fdb.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_restart <= 1'b0;
+    end else begin
+      age_restart <= write_low && reg_addr[3:0] == A_AGE_PERIOD[3:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -18,6 +18,7 @@ module fdb (
   output logic        ln_ready,
 
   input  logic [23:0] age_period,
+  input  logic        age_restart,
 
   input  logic        cmd_valid,
   input  logic [1:0]  cmd_op,
@@ -221,13 +222,12 @@ module fdb (
       tick         <= 1'b0;
     end else begin
       tick <= 1'b0;
-      if (age_period == 24'd0 || clearing) begin
+      if (age_period == 24'd0 || age_restart || clearing) begin
         prescale     <= '0;
         period_count <= '0;
       end else begin
         prescale <= prescale + 10'd1;
         if (prescale == 10'd1023) begin
-          // Compared with >= so that a shorter period written while counting still ticks.
           if (period_count >= age_period - 24'd1) begin
             period_count <= '0;
             tick         <= 1'b1;

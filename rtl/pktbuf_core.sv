@@ -297,6 +297,7 @@ module pktbuf_core
 
   // ADDRESS TABLE
   logic [23:0] age_period;
+  logic        age_restart;
   logic        fdb_cmd_valid;
   logic [1:0]  fdb_cmd_op;
   logic [47:0] fdb_cmd_mac;
@@ -340,6 +341,7 @@ module pktbuf_core
     .ln_mac(ln_mac),
     .ln_ready(ln_ready),
     .age_period(age_period),
+    .age_restart(age_restart),
     .cmd_valid(fdb_cmd_valid),
     .cmd_op(fdb_cmd_op),
     .cmd_mac(fdb_cmd_mac),
@@ -582,6 +584,7 @@ module pktbuf_core
     .port_rst(port_rst),
     .port_rst_req(port_rst_req),
     .age_period(age_period),
+    .age_restart(age_restart),
     .port_limit(port_limit),
     .pcp_map(pcp_map),
     .port_pcp(port_pcp),
