@@ -14,11 +14,20 @@ set_false_path -hold -from [get_ports {spi_sck spi_cs_n spi_mosi mdio}]
 set host_outputs [get_ports {spi_miso mdc mdio}]
 set_output_delay -clock clk -max 2.0 $host_outputs
 set_output_delay -clock clk -min 0.0 $host_outputs
-# MISO may change up to 4 clk cycles after SCK falls, and MDC and MDIO change at most once in 24 clk cycles.
-# A 4 mA pad takes about 8.6 ns into 10 pF, so these registered outputs get four cycles to reach the pad.
-set_multicycle_path -setup 4 -to $host_outputs
+
+# MISO is loaded at most 5 ns and three clk periods after SCK falls at the pin (the bound into its synchronizer,
+# the second stage and the edge detect). Two periods to the pin then make it valid at most 45.5 ns after that
+# edge, before a 10 MHz master samples it on the next rising edge 50 ns later. The pair of MISO and its enable
+# changes at most once in four cycles (a_miso_holds in spi_slave), so a value is never overtaken at the pin.
+set_multicycle_path -setup 2 -to [get_ports spi_miso]
 # Hold stays at the launch edge.
-set_multicycle_path -hold 3 -to $host_outputs
+set_multicycle_path -hold 1 -to [get_ports spi_miso]
+
+# MDC and MDIO change at most once in 24 clk cycles (a_mdc_holds and a_mdio_holds in mdio_master), and MDIO is
+# read by the PHY at the rising edge of MDC, so both get four cycles to reach the pad.
+set_multicycle_path -setup 4 -to [get_ports {mdc mdio}]
+# Hold stays at the launch edge.
+set_multicycle_path -hold 3 -to [get_ports {mdc mdio}]
 
 # MDIO PAD LOOP
 # Synthesis times the inout pad from its drivers back to its input, which the sign-off timer never does.

@@ -160,7 +160,7 @@ bits       content
 25 to 56   data D[31:0]
 ========== ======================================================
 
-A write takes effect after bit 56 if spi_cs_n is still low then. A shorter transaction writes nothing. Bits after the 56th are ignored. A read samples the register after bit 24. MISO carries D[31] from the falling edge after bit 24 on, and one bit per falling edge after that. MISO changes at most 4 clk cycles (34 ns) after the falling edge of SCK. MISO is driven while spi_cs_n is low (0 outside the data of a read) and is high impedance while spi_cs_n is high. spi_cs_n must stay high for at least 100 ns between transactions, and must fall at least 50 ns before the first rising edge of SCK.
+A write takes effect after bit 56 if spi_cs_n is still low then. A shorter transaction writes nothing. Bits after the 56th are ignored. A read samples the register after bit 24. MISO carries D[31] from the falling edge after bit 24 on, and one bit per falling edge after that. MISO is valid at the pin at most 45.5 ns after the falling edge of SCK at the pin, with the board load of "Board loads and drivers", so a master at 10 MHz with a 50% duty cycle has at least 4.5 ns of setup before the next rising edge. MISO is driven while spi_cs_n is low (0 outside the data of a read) and is high impedance while spi_cs_n is high. It is released at most 45.5 ns after spi_cs_n rises. spi_cs_n must stay low for at least 50 ns after the last falling edge of SCK, also in a transaction cut short, must stay high for at least 100 ns between transactions, and must fall at least 50 ns before the first rising edge of SCK.
 
 Register map
 ~~~~~~~~~~~~

@@ -142,9 +142,12 @@ Timing exceptions inside one clock
    * - exception
      - paths inside one clock
      - why it holds
-   * - multicycle 4 (setup) and 3 (hold) to the host outputs
-     - clk to ``spi_miso``, ``mdc`` and ``mdio``
-     - Each output changes at most once in four clk cycles. Assertions in ``spi_slave`` and ``mdio_master`` check it, and ``make check-assertions`` runs them in every bench run.
+   * - multicycle 2 (setup) and 1 (hold) to ``spi_miso``
+     - clk to ``spi_miso``
+     - MISO and its enable are loaded at most 5 ns and three clk periods after SCK falls at the pin, so two periods less the 2 ns output delay and the uncertainty make MISO valid at the pin, pad and board load included, at most 45.5 ns after that edge, 4.5 ns before a 10 MHz master samples it. The pair changes at most once in four clk cycles, so a value is never overtaken. The assertion ``a_miso_holds`` in ``spi_slave`` checks that, and ``make check-assertions`` runs it in every bench run.
+   * - multicycle 4 (setup) and 3 (hold) to the MDIO outputs
+     - clk to ``mdc`` and ``mdio``
+     - Each output changes at most once in 24 clk cycles. Assertions in ``mdio_master`` check that it never changes twice in four, and ``make check-assertions`` runs them in every bench run.
    * - max delay and hold cut at the reset synchronizers' clears
      - ref_clk, from the REF_CLK reset synchronizer to each MAC's own ``rst_sync``
      - The release is resynchronized (below).
@@ -280,7 +283,7 @@ The core tree is a placed trunk from the south pad up the spine to the bank bloc
 I/O
 ~~~
 
-RMII outputs must be valid 12 ns after REF_CLK at the pad (output delay 8 ns), so they use 16 mA pads. RMII inputs arrive 10 ns after REF_CLK with 2 ns of hold. SPI to 10 MHz is sampled through ``sync_cell``. MISO is updated at most four core cycles (34 ns) after SCK falls, so with the pad delay it is valid well within the 50 ns half period. MDC is the core clock divided by 48 (2.45 MHz) as registered data, and MDIO changes at the middle of MDC's low phase.
+RMII outputs must be valid 12 ns after REF_CLK at the pad (output delay 8 ns), so they use 16 mA pads. RMII inputs arrive 10 ns after REF_CLK with 2 ns of hold. SPI to 10 MHz is sampled through ``sync_cell``. MISO is loaded at most 5 ns (the bound into the synchronizer) and three core cycles after SCK falls at the pin, and is then timed to the pin in two core cycles against a 2 ns output delay, pad and board load included. It is therefore valid 45.5 ns after SCK falls, which leaves a 10 MHz master 4.5 ns of setup within the 50 ns half period. MDC is the core clock divided by 48 (2.45 MHz) as registered data, and MDIO changes at the middle of MDC's low phase.
 
 Verification
 ------------

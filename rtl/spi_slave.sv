@@ -115,14 +115,17 @@ module spi_slave (
 
   // TRANSMIT
   // Read data arrives the cycle after reg_rd and is loaded well before the
-  // 24th falling edge of SCK.
+  // 24th falling edge of SCK. The enable is registered beside the data, so a
+  // deselect changes both on one edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_capture <= 1'b0;
       tx_shift     <= '0;
       spi_miso     <= 1'b0;
+      spi_miso_oe  <= 1'b0;
     end else begin
       read_capture <= reg_rd;
+      spi_miso_oe  <= selected;
 
       if (!selected) begin
         spi_miso <= 1'b0;
@@ -139,10 +142,8 @@ module spi_slave (
     end
   end
 
-  assign spi_miso_oe = selected;
-
   // OUTPUT HOLD
-  // The constraints give MISO four clk cycles to reach the pad (a multicycle path), which holds only if it never changes twice within four cycles.
+  // The constraints give MISO two clk cycles to reach the pad (a multicycle path), which holds only if it does not change again sooner. The check asks for four cycles.
   a_miso_holds: assert property (
     @(posedge clk) disable iff (!rst_n)
       !({spi_miso, spi_miso_oe} != $past({spi_miso, spi_miso_oe})
