@@ -5,14 +5,15 @@ design = "design.json"
 # die, and patience 3 leaves it more than half again that time (9 hours against 7 h 21 min) on a slower machine.
 patience = 3
 
-# The signed-off power workload is the heavier of the two: every SRAM under BIST at once (118.0 mW over the
-# march, against 77.9 mW over the traffic window of minimum-size broadcast frames on all eight ports). The other
-# is run with -D workload=workload -D power_mode=func -D power_from=window_start_ns -D power_to=window_end_ns.
+# The signed-off power workload is the heavier of the two: every SRAM under BIST at once, taken over the port-A
+# pass of the march, in which all 13 memories make an access every cycle. The other, minimum-size broadcast
+# frames on all eight ports over the traffic window, is run with -D workload=workload -D power_mode=func
+# -D power_from=window_start_ns -D power_to=window_end_ns.
 [vars]
 workload = "mbist"
 power_mode = "mbist"
-power_from = "mbist_start_ns"
-power_to = "mbist_end_ns"
+power_from = "mbist_all_start_ns"
+power_to = "mbist_all_end_ns"
 
 [files]
 synth = "build/flow/synth/pktbuf.v"
@@ -80,7 +81,8 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
 
 # POWER
-# Power is taken over the march, or over the traffic window, without the reset and the list sweep before it.
+# Power is taken over the port-A pass of the march, or over the traffic window, without the reset and the list
+# sweep before it.
 [power]
 workload = "test=$workload"
 mode = "$power_mode"
