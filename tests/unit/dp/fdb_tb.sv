@@ -23,6 +23,7 @@ module fdb_tb;
   logic [47:0] ln_mac;
   logic        ln_ready;
   logic [23:0] age_period;
+  logic        age_restart;
   logic        cmd_valid;
   logic [1:0]  cmd_op;
   logic [47:0] cmd_mac;
@@ -78,6 +79,8 @@ module fdb_tb;
   int     ticks = 0;
   int     cancels = 0;
   longint last_tick = -1;
+  longint last_restart = -1;
+  int     restart_ticks = 0;
 
   typedef struct {
     logic [2:0] port;
@@ -103,12 +106,21 @@ module fdb_tb;
       check(cyc < 600, "table not ready 600 cycles after reset");
     end
     // Observation only: the tick and the sweep's cancel are internal.
+    // The count starts again in the cycle after a restart, so the first tick
+    // after it comes one cycle later than a whole period.
     if (u_fdb.tick) begin
       ticks <= ticks + 1;
-      if (last_tick >= 0) begin
+      if (last_restart >= 0 && last_restart >= last_tick) begin
+        check(cyc - last_restart == 1024 * longint'(age_period) + 1,
+              $sformatf("tick %0d cycles after the AGE_PERIOD write", cyc - last_restart));
+        restart_ticks <= restart_ticks + 1;
+      end else if (last_tick >= 0) begin
         check(cyc - last_tick == 1024 * longint'(age_period), $sformatf("tick after %0d cycles", cyc - last_tick));
       end
       last_tick <= cyc;
+    end
+    if (age_restart) begin
+      last_restart <= cyc;
     end
     if (u_fdb.stage[3].kind == 3'd6 &&
         ((u_fdb.cancel0 && way0_dout[63] && !way0_dout[62]) ||
@@ -222,6 +234,23 @@ module fdb_tb;
     repeat (12) @(negedge clk);
   endtask
 
+  // An AGE_PERIOD write gives the new value and the pulse on one edge, as the register file does.
+  task automatic write_age_period(int period);
+    @(negedge clk);
+    age_period  = 24'(period);
+    age_restart = 1'b1;
+    @(negedge clk);
+    age_restart = 1'b0;
+  endtask
+
+  task automatic wait_tick();
+    int seen;
+    seen = ticks;
+    while (ticks == seen) begin
+      @(negedge clk);
+    end
+  endtask
+
   // STIMULUS
   initial begin
     logic [47:0] mac_a;
@@ -244,6 +273,7 @@ module fdb_tb;
     ln_port    = '0;
     ln_mac     = '0;
     age_period = '0;
+    age_restart = 1'b0;
     cmd_valid  = 1'b0;
     cmd_op     = '0;
     cmd_mac    = '0;
@@ -442,7 +472,24 @@ module fdb_tb;
     end
     check(cancels > 0, "no sweep write-back was cancelled, the move did not hit the window");
 
-    $display("fdb_tb: %0d ticks, %0d cancelled write-backs, %0d errors", ticks, cancels, errors);
+    // An AGE_PERIOD write restarts the count, whatever the value
+    wait_tick();
+    repeat (700) @(negedge clk);
+    write_age_period(2);
+    wait_tick();
+    repeat (1500) @(negedge clk);
+    write_age_period(2);
+    repeat (300) @(negedge clk);
+    write_age_period(1);
+    wait_tick();
+    wait_tick();
+    repeat (1000) @(negedge clk);
+    write_age_period(1);
+    wait_tick();
+    check(restart_ticks == 3, $sformatf("%0d ticks timed from an AGE_PERIOD write, want 3", restart_ticks));
+
+    $display("fdb_tb: %0d ticks, %0d after an AGE_PERIOD write, %0d cancelled write-backs, %0d errors", ticks,
+             restart_ticks, cancels, errors);
     if (errors != 0) begin
       $fatal(1, "fdb_tb FAILED");
     end

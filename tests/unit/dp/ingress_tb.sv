@@ -80,6 +80,7 @@ module ingress_tb;
   logic [CLASS_BITS-1:0] fr_class;
 
   logic [23:0] age_period;
+  logic        age_restart;
   logic        cmd_valid;
   logic [1:0]  cmd_op;
   logic [47:0] cmd_mac;
@@ -469,6 +470,7 @@ module ingress_tb;
     cell_next  = '0;
     fr_ready   = 1'b1;
     age_period = '0;
+    age_restart = 1'b0;
     cmd_valid  = 1'b0;
     cmd_op     = '0;
     cmd_mac    = '0;

@@ -9,6 +9,7 @@ module tb_rmii_mac;
   localparam realtime CORE_PERIOD = 8.5106;
   localparam realtime RX_BUDGET = 3 * REF_PERIOD + 3 * CORE_PERIOD;
   localparam realtime TX_BUDGET = 4 * REF_PERIOD + 1 * CORE_PERIOD;
+  localparam realtime SENT_BUDGET = 3 * CORE_PERIOD;
 
   typedef byte unsigned bytes_t[$];
 
@@ -52,6 +53,7 @@ module tb_rmii_mac;
   logic       tx_ready;
   logic       tx_load = 1'b0;
   tx_word_t   tx_word = '0;
+  logic       tx_sent;
 
   rmii_mac u_dut (
     .clk          (clk),
@@ -72,7 +74,8 @@ module tb_rmii_mac;
     .rx_take      (rx_take),
     .tx_ready     (tx_ready),
     .tx_load      (tx_load),
-    .tx_word      (tx_word)
+    .tx_word      (tx_word),
+    .tx_sent      (tx_sent)
   );
 
   // CHECK COUNTING
@@ -314,12 +317,20 @@ module tb_rmii_mac;
     bit      fcs_ok;
     bit      preamble_ok;
     int      gap;
+    int      dibits;
   } tx_frame_t;
+
+  typedef struct {
+    realtime last_edge;
+    bit      fcs_ok;
+  } sent_due_t;
 
   tx_frame_t   tx_frames[$];
   logic [1:0]  tx_dibits[$];
   int          tx_gap = 1000;
   realtime     tx_en_rise;
+  realtime     tx_last_edge;
+  sent_due_t   sent_due[$];
 
   always @(posedge rmii_tx_en) begin
     tx_en_rise = $realtime;
@@ -328,6 +339,7 @@ module tb_rmii_mac;
   always @(posedge ref_clk) begin
     if (rmii_tx_en) begin
       tx_dibits.push_back(rmii_txd);
+      tx_last_edge = $realtime;
     end else if (tx_dibits.size() != 0) begin
       tx_frame_t frame;
       logic [31:0] crc;
@@ -347,11 +359,55 @@ module tb_rmii_mac;
         void'(frame.data.pop_back());
       end
       frame.gap = tx_gap;
+      frame.dibits = tx_dibits.size();
       tx_frames.push_back(frame);
+      sent_due.push_back('{tx_last_edge, frame.fcs_ok});
       tx_dibits.delete();
       tx_gap = 1;
     end else begin
       tx_gap++;
+    end
+  end
+
+  // TX_OK PULSE
+  // A frame that leaves the pin with a good FCS gives one tx_sent pulse, and
+  // any other frame none. The pulse rises within three core edges of the
+  // REF_CLK edge that ends the last dibit (two synchronizer stages and the
+  // pulse register).
+  realtime sent_rises[$];
+  int      sent_pulses = 0;
+  int      sent_frames = 0;
+  logic    tx_sent_before = 1'b0;
+
+  always @(posedge tx_sent) begin
+    sent_rises.push_back($realtime);
+    sent_pulses++;
+  end
+
+  always @(posedge clk) begin
+    tx_sent_before <= tx_sent;
+    if (tx_sent && tx_sent_before) begin
+      fail("tx_sent high for more than one core cycle");
+    end
+    while (sent_due.size() != 0 && $realtime > sent_due[0].last_edge + SENT_BUDGET) begin
+      sent_due_t due;
+      int count;
+      due = sent_due.pop_front();
+      count = 0;
+      while (sent_rises.size() != 0 && sent_rises[0] <= due.last_edge + SENT_BUDGET) begin
+        if (sent_rises[0] > due.last_edge) begin
+          count++;
+        end else begin
+          fail($sformatf("tx_sent at %.1f ns with no frame ending before it", sent_rises[0]));
+        end
+        void'(sent_rises.pop_front());
+      end
+      checks++;
+      sent_frames += int'(due.fcs_ok);
+      if (count != int'(due.fcs_ok)) begin
+        fail($sformatf("%0d tx_sent pulses for the frame ending at %.1f ns with FCS correct %0b", count,
+                       due.last_edge, due.fcs_ok));
+      end
     end
   end
 
@@ -385,14 +441,20 @@ module tb_rmii_mac;
   endtask
 
   // PORT RESET
-  task automatic port_reset();
-    core_tick();
+  // port_reset_now raises the reset where the caller stands, so it can be
+  // placed against REF_CLK.
+  task automatic port_reset_now();
     port_rst = 1'b1;
     port_rst_req = 1'b1;
     repeat (24) core_tick();
     port_rst_req = 1'b0;
     repeat (8) core_tick();
     port_rst = 1'b0;
+  endtask
+
+  task automatic port_reset();
+    core_tick();
+    port_reset_now();
   endtask
 
   // TESTS
@@ -531,6 +593,44 @@ module tb_rmii_mac;
     tx_frames.delete();
   endtask
 
+  // The port reset comes while dibits_left dibits of the frame are still to
+  // leave the pin. With none left the frame is whole and must be reported.
+  task automatic tx_reset_near_end(input int dibits_left);
+    bytes_t payload;
+    int pulses;
+    int total;
+    string name;
+    payload = random_bytes(64);
+    total = 32 + 4 * (payload.size() + 4);
+    name = $sformatf("tx reset %0d dibits before the end", dibits_left);
+    pulses = sent_pulses;
+    fork
+      core_send(payload, -1);
+      begin
+        wait (rmii_tx_en);
+        do begin
+          @(negedge ref_clk);
+        end while (tx_dibits.size() != total - dibits_left);
+        port_reset_now();
+      end
+    join
+    repeat (10) @(posedge ref_clk);
+    checks++;
+    if (tx_frames.size() != 1) begin
+      fail($sformatf("%s: %0d frames at the pin", name, tx_frames.size()));
+    end else if (tx_frames[0].dibits != total - dibits_left) begin
+      fail($sformatf("%s: %0d dibits at the pin, want %0d", name, tx_frames[0].dibits, total - dibits_left));
+    end else if (tx_frames[0].fcs_ok != (dibits_left == 0)
+                 || (dibits_left == 0 && tx_frames[0].data != payload)) begin
+      fail($sformatf("%s: FCS correct %0b", name, tx_frames[0].fcs_ok));
+    end
+    tx_frames.delete();
+    checks++;
+    if (sent_pulses - pulses != int'(dibits_left == 0)) begin
+      fail($sformatf("%s: %0d tx_sent pulses", name, sent_pulses - pulses));
+    end
+  endtask
+
   // The receive and transmit paths are tested at the same time, then the port resets.
   bit rx_done = 1'b0;
   bit tx_done = 1'b0;
@@ -613,11 +713,23 @@ module tb_rmii_mac;
     rx_good("rx after port reset", 64, 0, 1'b0);
     tx_port_reset();
     tx_frame("tx after port reset", 64, 1'b0);
+    for (int left = 4; left >= 0; left--) begin
+      tx_reset_near_end(left);
+    end
+    tx_frame("tx after a reset at the frame end", 64, 1'b0);
+
+    repeat (10) @(posedge clk);
+    checks++;
+    if (sent_due.size() != 0 || sent_rises.size() != 0) begin
+      fail($sformatf("%0d frames not yet matched and %0d tx_sent pulses left over", sent_due.size(),
+                     sent_rises.size()));
+    end
 
     checks++;
     $display("rx latency %.1f ns (budget %.1f ns), %.1f ns with a 1-byte last word",
              rx_latency_max, RX_BUDGET, rx_latency_blocked);
     $display("tx latency %.1f ns (budget %.1f ns)", tx_latency_max, TX_BUDGET);
+    $display("tx_sent: %0d pulses for %0d frames with a good FCS", sent_pulses, sent_frames);
     if (rx_latency_max > RX_BUDGET) begin
       fail("rx latency over budget");
     end

@@ -60,7 +60,6 @@ module tb_qm_path #(
   logic [7:0]             tr_eof;
   logic [2:0]             tr_nbytes_m1 [8];
   logic [7:0]             tr_ack;
-  logic [7:0]             ev_tx_ok;
   logic [7:0]             strict_mask [8];
   logic [3:0]             weight [8];
 
@@ -192,8 +191,7 @@ module tb_qm_path #(
     .link_b_men(link_b_men),
     .link_b_ren(link_b_ren),
     .link_b_addr(link_b_addr),
-    .link_b_dout(link_b_dout),
-    .ev_tx_ok(ev_tx_ok)
+    .link_b_dout(link_b_dout)
   );
 
   tb_sram_2p #(.WIDTH(16)) u_link (

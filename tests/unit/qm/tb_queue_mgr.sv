@@ -7,6 +7,7 @@ module tb_queue_mgr #(
   localparam int NUM_QUEUES = 8 * NUM_CLASSES;
   localparam int ENTRY_TOTAL = 512 - NUM_QUEUES;
   localparam int MAX_FRAMES = 8192;
+  localparam int PORT_CELLS = 72;
 
   typedef enum int {
     FR_GOOD,
@@ -210,6 +211,7 @@ module tb_queue_mgr #(
   int queue_rd [NUM_QUEUES];
   int queue_wr [NUM_QUEUES];
   int total [8];                   // admitted copies not yet dequeued, per port
+  int queued_cells [8];            // cells of admitted copies whose entry is not read yet, per port
   int free_ref = ENTRY_TOTAL;
 
   int qdrop_want [1024];
@@ -232,6 +234,7 @@ module tb_queue_mgr #(
   int dr7_release_offsets [5];
   int cover_dr7_entries = 0;
   int cover_desc_wait = 0;
+  int cover_cell_refusals = 0;
 
   function automatic int qindex(int p, int c);
     return p * NUM_CLASSES + c;
@@ -324,23 +327,30 @@ module tb_queue_mgr #(
 
   // ACCEPT REFERENCE
   // Admission as the pipeline defines it: ports in ascending order, each
-  // needs room under PORT_LIMIT and one of the free entries.
+  // needs room under PORT_LIMIT, room for the frame's cells and one of the
+  // free entries.
   always @(posedge clk) begin
     if (rst_n && fr_valid && fr_ready) begin
       int fid;
       int k;
+      int cells;
       bit good;
       fid = accept_fid;
       good = fr_good && !fr_err && !fr_nobuf;
+      cells = (int'(fr_len) + 63) / 64;
       k = 0;
       for (int p = 0; p < 8; p++) begin
         if (good && fr_dest[p]) begin
-          if (total[p] < int'(port_limit) && k < free_ref) begin
+          if (total[p] < int'(port_limit) && queued_cells[p] + cells <= PORT_CELLS && k < free_ref) begin
             k++;
             total[p]++;
+            queued_cells[p] += cells;
             queue_fifo[qindex(p, int'(fr_class))][queue_wr[qindex(p, int'(fr_class))] % 1024] = fid;
             queue_wr[qindex(p, int'(fr_class))]++;
           end else begin
+            if (total[p] < int'(port_limit) && k < free_ref) begin
+              cover_cell_refusals++;
+            end
             qdrop_want[qdrop_wr % 1024] = p * 8 + int'(fr_class);
             qdrop_wr++;
           end
@@ -440,6 +450,7 @@ module tb_queue_mgr #(
               break;
             end
           end
+          queued_cells[p] -= (f_len[fid] + 63) / 64;
           sending[p] = fid;
         end
         free_ref++;
@@ -564,6 +575,10 @@ module tb_queue_mgr #(
 
   task automatic check_counts(string where);
     settle();
+    if (qdrop_rd != qdrop_wr) begin
+      fail($sformatf("%s: %0d QDROP events missing", where, qdrop_wr - qdrop_rd));
+      qdrop_rd = qdrop_wr;
+    end
     if ($test$plusargs("verbose")) begin
       $display("%0t %s: FREE_CELLS %0d FREE_ENTRIES %0d, DR6 %0d, DR7 cells %0d, DR7 entries %0d", $time, where,
                free_cells, free_entries, cover_dr6, cover_dr7_cells, cover_dr7_entries);
@@ -639,6 +654,9 @@ module tb_queue_mgr #(
   int fid;
   int victim;
   int newcomer;
+  int spread;
+  int cell_sweep_admitted;
+  int cell_sweep_refused;
 
   initial begin
     for (int c = 0; c < 512; c++) begin
@@ -651,6 +669,7 @@ module tb_queue_mgr #(
     end
     for (int p = 0; p < 8; p++) begin
       total[p] = 0;
+      queued_cells[p] = 0;
       ok_want[p] = 0;
       err_want[p] = 0;
       drop_want[p] = 0;
@@ -760,12 +779,67 @@ module tb_queue_mgr #(
     port_limit = 9'd48;
     check_counts("port limit drained");
 
+    // Cells per egress port: three 1518-byte frames fill port 6, and a
+    // multicast then goes to port 5 alone
+    for (int i = 0; i < 3; i++) begin
+      fid = new_frame();
+      receive(fid, 1518);
+      finish(fid, FR_GOOD, 2, 8'b0100_0000, 0);
+    end
+    fid = new_frame();
+    receive(fid, 64);
+    finish(fid, FR_GOOD, 2, 8'b0110_0000, 0);
+    check_counts("port cells full");
+    if (queued_cells[6] != PORT_CELLS || queue_wr[qindex(6, 0)] - queue_rd[qindex(6, 0)] != 3) begin
+      fail($sformatf("port cells full: port 6 holds %0d cells in %0d copies, want %0d in 3", queued_cells[6],
+                     queue_wr[qindex(6, 0)] - queue_rd[qindex(6, 0)], PORT_CELLS));
+    end
+
+    // A frame to the full port at each offset from a dequeue there: its
+    // cells fit only once the dequeued entry has been read
+    cell_sweep_admitted = 0;
+    cell_sweep_refused = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      int queued;
+      queued = queue_wr[qindex(6, 0)];
+      fid = new_frame();
+      receive(fid, 1518);
+      fork
+        dequeue(6, 0);
+        begin
+          repeat (offset) @(negedge clk);
+          finish(fid, FR_GOOD, 2, 8'b0100_0000, 0);
+        end
+      join
+      settle();
+      release_copy(sending[6]);
+      sending[6] = -1;
+      if (queue_wr[qindex(6, 0)] != queued) begin
+        cell_sweep_admitted++;
+      end else begin
+        cell_sweep_refused++;
+        fid = new_frame();
+        receive(fid, 1518);
+        finish(fid, FR_GOOD, 2, 8'b0100_0000, 0);
+      end
+      check_counts($sformatf("port cells offset %0d", offset));
+    end
+    if (cell_sweep_admitted == 0 || cell_sweep_refused == 0) begin
+      fail($sformatf("port cells sweep: %0d frames admitted, %0d refused, want both", cell_sweep_admitted,
+                     cell_sweep_refused));
+    end
+    drain();
+    check_counts("port cells drained");
+
     // entries run out inside a broadcast
+    // The filling frames go to every port in turn, so no port reaches its cells limit.
     port_limit = 9'd511;
+    spread = 0;
     while (free_ref > 3) begin
       fid = new_frame();
       receive(fid, 64);
-      finish(fid, FR_GOOD, 0, 8'b0000_0010, 0);
+      finish(fid, FR_GOOD, 0, 8'd1 << (spread % 8), 0);
+      spread++;
     end
     fid = new_frame();
     receive(fid, 64);
@@ -778,11 +852,14 @@ module tb_queue_mgr #(
     check_counts("entries back");
 
     // last listed entry popped while a dequeue frees one (DR7, entries)
+    // Port 2 takes only the frame under test, and the others share the filling frames.
+    spread = 0;
     for (int offset = 0; offset < 8; offset++) begin
       while (free_ref > 9) begin
         fid = new_frame();
         receive(fid, 64);
-        finish(fid, FR_GOOD, 0, 8'b0000_0010, 0);
+        finish(fid, FR_GOOD, 0, 8'd1 << ((spread % 7 < 2) ? spread % 7 : spread % 7 + 1), 0);
+        spread++;
       end
       settle();
       fid = new_frame();
@@ -947,11 +1024,16 @@ module tb_queue_mgr #(
     if (cover_desc_wait == 0) begin
       fail("no descriptor write waited for a release write");
     end
+    if (cover_cell_refusals == 0) begin
+      fail("no copy was refused for its port's cells alone");
+    end
     if (u_link.collisions != 0 || u_qent.collisions != 0) begin
       fail("same-address accesses on a two-port memory");
     end
     $display("coverage: DR6 forwards %0d, DR7 cell pushes %0d, DR7 entry pushes %0d, descriptor waits %0d",
              cover_dr6, cover_dr7_cells, cover_dr7_entries, cover_desc_wait);
+    $display("port cells: %0d copies refused by cells alone, sweep %0d admitted after the entry read, %0d before",
+             cover_cell_refusals, cell_sweep_admitted, cell_sweep_refused);
     $display("DR7 cell pushes 0 to 4 cycles after the pop: drops %0d %0d %0d %0d %0d, releases %0d %0d %0d %0d %0d",
              dr7_drop_offsets[0], dr7_drop_offsets[1], dr7_drop_offsets[2], dr7_drop_offsets[3], dr7_drop_offsets[4],
              dr7_release_offsets[0], dr7_release_offsets[1], dr7_release_offsets[2], dr7_release_offsets[3],

@@ -36,7 +36,6 @@ module tb_tx_fetch;
   logic [8:0]  link_b_addr;
   logic [15:0] link_b_dout;
   logic [15:0] link_a_dout;
-  logic [7:0]  ev_tx_ok;
 
   tx_fetch u_dut (
     .clk(clk),
@@ -61,8 +60,7 @@ module tb_tx_fetch;
     .link_b_men(link_b_men),
     .link_b_ren(link_b_ren),
     .link_b_addr(link_b_addr),
-    .link_b_dout(link_b_dout),
-    .ev_tx_ok(ev_tx_ok)
+    .link_b_dout(link_b_dout)
   );
 
   tb_sram_2p #(.WIDTH(16)) u_link (
@@ -294,17 +292,6 @@ module tb_tx_fetch;
     end
   end
 
-  // tx_ok counts whole frames only
-  int tx_ok_count [8];
-
-  always @(posedge clk) begin
-    for (int p = 0; p < 8; p++) begin
-      if (ev_tx_ok[p]) begin
-        tx_ok_count[p] <= tx_ok_count[p] + 1;
-      end
-    end
-  end
-
   // SEQUENCE
   task automatic wait_drained(int limit);
     int cycles;
@@ -340,9 +327,6 @@ module tb_tx_fetch;
   initial begin
     int total_frames;
     port_rst = 8'd0;
-    for (int p = 0; p < 8; p++) begin
-      tx_ok_count[p] = 0;
-    end
     refill_pool();
     repeat (3) @(posedge clk);
     #1;
@@ -356,8 +340,8 @@ module tb_tx_fetch;
     plan_desc[2][0] = first24;
     plan_count[2] = 1;
     wait_drained(4000);
-    if (frames_sent[2] != 1 || tx_ok_count[2] != 1) begin
-      $error("24-cell frame: %0d frames sent, %0d TX_OK events", frames_sent[2], tx_ok_count[2]);
+    if (frames_sent[2] != 1) begin
+      $error("24-cell frame: %0d frames sent", frames_sent[2]);
       errors++;
     end
 
@@ -398,10 +382,6 @@ module tb_tx_fetch;
     end
     for (int p = 0; p < 8; p++) begin
       total_frames += plan_count[p];
-      if (tx_ok_count[p] != frames_sent[p]) begin
-        $error("port %0d: %0d TX_OK events for %0d frames", p, tx_ok_count[p], frames_sent[p]);
-        errors++;
-      end
     end
     if (frames_cut != 2) begin
       $error("%0d frames cut by port resets, want 2", frames_cut);

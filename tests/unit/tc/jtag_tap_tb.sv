@@ -96,6 +96,14 @@ module jtag_tap_tb;
     captured = out[3:0];
   endtask
 
+  // Busy changes just after a rising edge of TCK in Run-Test/Idle, and the
+  // capture comes on the third rising edge after it plus the idle cycles.
+  task automatic status_after(input logic busy, input int idle, output logic [31:0] data_out);
+    mbist_busy = busy;
+    repeat (idle) move(1'b0);
+    shift(1'b0, 16, 32'h0, data_out);
+  endtask
+
   logic [31:0] out;
   logic [3:0]  captured;
 
@@ -169,11 +177,25 @@ module jtag_tap_tb;
     mbist_busy = 1'b0;
     mbist_done = 1'b1;
     shift(1'b0, 16, 32'h0, out);
+    check("status right after the end, busy still seen", out, 32'h6A5A);
+    shift(1'b0, 16, 32'h0, out);
     check("status when done", out, 32'h2A5A);
     mbist_done = 1'b0;
     mbist_fail = '0;
     shift(1'b0, 16, 32'h0, out);
     check("status cleared", out, 32'h0000);
+
+    // BUSY STAGES
+    // A change of busy reaches a capture on the fourth rising edge of TCK
+    // after it, one of done on the third.
+    status_after(1'b1, 0, out);
+    check("busy rise, capture on the third edge", out, 32'h0000);
+    status_after(1'b0, 0, out);
+    check("busy fall, capture on the third edge", out, 32'h4000);
+    status_after(1'b1, 1, out);
+    check("busy rise, capture on the fourth edge", out, 32'h4000);
+    status_after(1'b0, 1, out);
+    check("busy fall, capture on the fourth edge", out, 32'h0000);
 
     if (errors == 0) begin
       $display("BENCH PASS");

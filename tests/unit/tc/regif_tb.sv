@@ -33,6 +33,7 @@ module regif_tb;
 
   logic [7:0]  port_rst, port_rst_req;
   logic [23:0] age_period;
+  logic        age_restart;
   logic [8:0]  port_limit;
   logic [2:0]  pcp_map [8];
   logic [2:0]  port_pcp [8];
@@ -90,7 +91,7 @@ module regif_tb;
 
   csr #(.NUM_CLASSES(NC)) u_csr (
     .clk, .rst_n, .reg_wr, .reg_rd, .reg_addr, .reg_wdata, .reg_rdata,
-    .port_rst, .port_rst_req, .age_period, .port_limit, .pcp_map, .port_pcp, .strict_mask, .weight,
+    .port_rst, .port_rst_req, .age_period, .age_restart, .port_limit, .pcp_map, .port_pcp, .strict_mask, .weight,
     .qm_ready, .fdb_ready, .bist_active, .free_cells, .free_entries, .mbist_done, .mbist_busy, .mbist_fail,
     .ev_rx_ok, .ev_rx_err, .ev_rx_drop, .ev_tx_ok, .ev_qdrop_valid, .ev_qdrop_port, .ev_qdrop_class,
     .fdb_cmd_valid, .fdb_cmd_op, .fdb_cmd_mac, .fdb_cmd_port, .fdb_cmd_way, .fdb_cmd_index,
@@ -152,15 +153,43 @@ module regif_tb;
   endtask
 
   // MISO RULES
-  // MISO moves only within 34 ns of a falling SCK edge while selected.
+  // MISO moves only within 34 ns of a falling SCK edge while selected. The
+  // enable is read 1 ps after the change, so a clear on the deselect edge
+  // sees the enable fall with it.
   realtime last_sck_fall = 0;
   always @(negedge spi_sck) last_sck_fall = $realtime;
 
   always @(spi_miso) begin
-    if (rst_n && spi_miso_oe && $realtime - last_sck_fall > 34.0) begin
-      $display("BENCH ERROR MISO changed %0.1f ns after SCK fell", $realtime - last_sck_fall);
+    #0.001;
+    if (rst_n && spi_miso_oe && $realtime - 0.001 - last_sck_fall > 34.0) begin
+      $display("BENCH ERROR MISO changed %0.1f ns after SCK fell", $realtime - 0.001 - last_sck_fall);
       errors++;
     end
+  end
+
+  // The enable follows chip select on the third rising clk edge (two
+  // synchronizer stages and the register beside MISO), and MISO is low
+  // whenever it is not driven. The edges are counted from the first one that
+  // samples the new CS_n, as the synchronizer does, because CS_n can change
+  // on a clk edge.
+  int   cs_edges = 0;
+  logic cs_seen = 1'b1;
+  logic oe_seen = 1'b0;
+  always @(posedge clk) begin
+    cs_edges = (spi_cs_n != cs_seen) ? 1 : cs_edges + 1;
+    cs_seen = spi_cs_n;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && spi_miso_oe != oe_seen && (spi_miso_oe != !cs_seen || cs_edges != 3)) begin
+      $display("BENCH ERROR MISO_OE went %b on clk edge %0d after CS_n went %b", spi_miso_oe, cs_edges, cs_seen);
+      errors++;
+    end
+    if (rst_n && !spi_miso_oe && spi_miso !== 1'b0) begin
+      $display("BENCH ERROR MISO %b while not driven", spi_miso);
+      errors++;
+    end
+    oe_seen = spi_miso_oe;
   end
 
   always @(posedge clk) begin
@@ -172,6 +201,24 @@ module regif_tb;
 
   realtime cs_rise_time = 0;
   always @(posedge spi_cs_n) cs_rise_time = $realtime;
+
+  // AGE RESTART MONITOR
+  // Each write of AGE_PERIOD gives one pulse, one cycle long, with the new
+  // value already at age_period.
+  int          age_restarts = 0;
+  logic [23:0] age_at_restart = '0;
+  logic        age_restart_before = 1'b0;
+  always @(posedge clk) begin
+    age_restart_before <= age_restart;
+    if (rst_n && age_restart) begin
+      age_restarts++;
+      age_at_restart = age_period;
+      if (age_restart_before) begin
+        $display("BENCH ERROR age_restart high for more than one cycle");
+        errors++;
+      end
+    end
+  end
 
   // PORT RESET MONITOR
   int rst_length [8];
@@ -428,9 +475,14 @@ module regif_tb;
     check("age_period output", 32'(age_period), 32'd8606400);
 
     // WRITE AND READ BACK
+    check("age_restart before any write", 32'(age_restarts), 32'd0);
     spi_write(16'h0003, 32'hFF12_3456);
     read_check("AGE_PERIOD", 16'h0003, 32'h0012_3456);
     check("age_period output", 32'(age_period), 32'h0012_3456);
+    check("age_restart pulses after an AGE_PERIOD write", 32'(age_restarts), 32'd1);
+    check("age_period during the pulse", 32'(age_at_restart), 32'h0012_3456);
+    spi_write(16'h0003, 32'h0012_3456);
+    check("age_restart pulses after the same value again", 32'(age_restarts), 32'd2);
     spi_write(16'h0004, 32'hFFFF_FF2A);
     read_check("PORT_LIMIT", 16'h0004, 32'h0000_012A);
     check("port_limit output", 32'(port_limit), 32'h12A);
@@ -455,6 +507,8 @@ module regif_tb;
     read_check("unmapped 0x1003", 16'h1003, 32'h0);
     spi_write(16'h1004, 32'h0000_0001);
     read_check("PORT_LIMIT after alias write", 16'h0004, 32'h0000_012A);
+    spi_write(16'h1003, 32'h0000_0001);
+    read_check("AGE_PERIOD after alias write", 16'h0003, 32'h0012_3456);
 
     // SHORT AND UNKNOWN TRANSACTIONS
     spi_transfer(8'h02, 16'h0004, 32'h0000_0007, 55, data);
@@ -466,6 +520,8 @@ module regif_tb;
     spi_transfer(8'h03, 16'h0000, 32'h0, 40, data);
     check("first half of a cut read", data, 32'h0000_504B);
     read_check("read after a cut read", 16'h0004, 32'h0000_012A);
+    spi_transfer(8'h03, 16'h0000, 32'h0, 47, data);
+    check("read cut with MISO high", data, 32'h0028_2580);
 
     // STATUS
     qm_ready = 1'b1;
@@ -580,6 +636,8 @@ module regif_tb;
     spi_write(16'h000B, {5'b0, 1'b0, 5'd7, 5'd30, 16'hFFFF});
     mdio_wait();
     read_check("MDIO read data 30", 16'h000B, 32'h0000_A000 + 32'(30 * 16'h0111));
+
+    check("age_restart pulses at the end", 32'(age_restarts), 32'd2);
 
     if (errors == 0) begin
       $display("BENCH PASS");
