@@ -46,7 +46,8 @@ LOGS = $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(TOOL_THREADS)
 FLOORPLAN_SCRIPTS = flow/floorplan.py flow/floorplan.toml flow/pad_ring.tcl flow/keep.tcl flow/scan_swap.tcl \
-	flow/macros.tcl flow/mac_regions.tcl flow/rows.tcl flow/tracks.tcl flow/pdn.tcl flow/config.mk tools/tools.mk
+	flow/macros.tcl flow/mac_regions.tcl flow/rows.tcl flow/tracks.tcl flow/pdn.tcl flow/pad_plates.tcl flow/config.mk \
+	tools/tools.mk
 
 $(eval $(call content_stamp,floorplan,$(SYNTH_NETLIST_FILES) $(CONSTRAINTS) $(FLOORPLAN_SCRIPTS),))
 $(eval $(call content_stamp,global_place,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/scan_constraints.tcl,))

@@ -42,6 +42,7 @@ export CHANNEL_DENSITY = 15
 export TAPCELL_TCL = $(PROJECT)/flow/rows.tcl
 export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT)/flow/pad_plates.tcl
 export DONT_BUFFER_PORTS = 1
 export DONT_USE_CELLS += sg13g2_IOPad*
 
