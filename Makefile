@@ -270,7 +270,8 @@ tool-versions:
 # the target fails if any of them failed.
 FINAL_DEF = $(ECO_RESULTS)/6_final.def
 FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
-OWN_CHECKS = check-utilization check-clocks check-latency check-xprop check-assertions check-scan check-bist check-bist-sdf
+OWN_CHECKS = check-utilization check-clocks check-latency check-xprop check-assertions check-status-crossing check-scan \
+	check-bist check-bist-sdf
 
 POWER_OTHER = -D workload=workload -D power_mode=func -D power_from=window_start_ns -D power_to=window_end_ns
 
@@ -296,10 +297,10 @@ record: final fill
 
 # CONTINUOUS INTEGRATION
 # The landing checks: sign-off's checks of the sources and bench with mutants, the reference model's tests, the RTL
-# assertions and the bench's MDIO monitor, and the flow through placement with its checks, the equivalence proof, the early sign-off and the floorplan targets.
+# assertions, the MBIST_STATUS crossing and the bench's MDIO monitor, and the flow through placement with its checks, the equivalence proof, the early sign-off and the floorplan targets.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: ci-signoff ci-model check-assertions check-mdio-monitor flow-ci equiv-ci early check-floorplan
+ci: ci-signoff ci-model check-assertions check-status-crossing check-mdio-monitor flow-ci equiv-ci early check-floorplan
 
 ci-signoff:
 	signoff run signoff/pktbuf.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci
