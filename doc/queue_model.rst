@@ -106,7 +106,7 @@ Requests from the parser
 
 ``fr_ready`` is high when no commit is in progress and the drop push register is empty. A request is accepted at edge A (fr_valid and fr_ready in cycle A-1).
 
-* In cycle A-1 admission is computed for the whole destination set. Ports are taken in ascending order. A copy to port p is refused when port p holds PORT_LIMIT entries, or when the copies admitted so far have used every free entry (FREE_ENTRIES). The admitted and refused sets are registered at A.
+* In cycle A-1 admission is computed for the whole destination set. Ports are taken in ascending order. A copy to port p is refused when port p holds PORT_LIMIT entries, when port p's queues would pass 72 cells with this frame, or when the copies admitted so far have used every free entry (FREE_ENTRIES). The cells of a copy count against its port from its enqueue until the dequeue's entry read. The admitted and refused sets are registered at A.
 * Drop (errored, truncated, no destination, or nothing admitted): at A the chain goes into the drop push register, which is served by the link port arbiter. The refused copies are reported on ev_qdrop one per cycle.
 * Commit: the descriptor (first, last, length, copies = number admitted) is written at A+1, or one edge later when a release write holds the descriptor port. The entries follow one per edge from the next edge on, for the admitted ports in ascending order.
 * An enqueue to queue q at edge N: qent A address register = ``tail[q]``, write {first, length, next = entry prefetch head}. ``tail[q]`` = that prefetch entry, the prefetch shifts, ``count[q]`` and the port's sum increment. It waits while the prefetch is empty or the free-entry push holds qent port A.
@@ -208,6 +208,7 @@ What the models leave out
 * The build after reset. Both models start with the lists built and the prefetches empty.
 * Real sizes. The models have 4 cells, 6 entries, prefetches of 2 and one class. The pipeline model has one ingress port and frames of at most 2 cells, because two ingress ports took it past five minutes.
 * Byte lengths. A length is counted in cells, so n = ceil(length / 64) is not checked.
+* The 72-cell limit per egress port. A copy that it refuses leaves admission in the same refused set as one over PORT_LIMIT, so it adds no path after admission, but the models do not check the cell counts themselves.
 * Simultaneous events. The pipeline model takes at most one environment event per cycle, although every unit of u_qm runs in each cycle.
 * The scheduler's choice (any non-empty queue may be dequeued), tx_fetch's chain reads on link port B (only the no-write-while-sending check stands in for them), the ev_* and QDROP events, rx_accept and BIST.
 
