@@ -4,8 +4,8 @@
 # slew is over 0.25 ns is made stronger, and then each SRAM's lead buffer is resized toward a lead of 0.24 to
 # 0.38 ns. Only sizes change, so every net keeps its extracted parasitics.
 set clock_slew_limit 0.25
-set lead_low 0.24
-set lead_high 0.38
+set ::lead_low 0.24
+set ::lead_high 0.38
 set raise_below 0.21
 set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set block [ord::get_db_block]
@@ -79,9 +79,98 @@ proc interface_arrival {macro} {
 # 0.2 ns more. A macro on the tree's own leaf gets a
 # lead buffer of its own there, as the tree stage gives the others. The moved nets lose their extracted
 # parasitics, so the lead printed then is an estimate, and the final timing judges it.
+proc window_miss {lead} {
+  if {$lead < $::lead_low} {
+    return [expr {$::lead_low - $lead}]
+  }
+  if {$lead > $::lead_high} {
+    return [expr {$lead - $::lead_high}]
+  }
+  return 0.0
+}
+
+# A buffer between the macro's clock pins and their driver, which takes lead away.
+proc insert_delay {clock_pin near} {
+  set block [ord::get_db_block]
+  set net [$clock_pin getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "clk_sram_delay_${::delay_index}"]
+  set delay_net [odb::dbNet_create $block "clk_sram_delay_net_${::delay_index}"]
+  incr ::delay_index
+  $delay_net setSigType CLOCK
+  $delay setLocation {*}[$near getLocation]
+  $delay setPlacementStatus PLACED
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $delay_net
+    }
+  }
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $delay_net
+  return $delay
+}
+
+proc remove_delay {delay} {
+  set input [[$delay findITerm A] getNet]
+  set output [[$delay findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+}
+
+# A lead buffer whose input net feeds nothing else is one stage of delay on the macro's side alone. Taking it out
+# moves the macro's clock pins onto that net, which gives about one buffer delay of lead. It is taken out only
+# when that brings the lead nearer the window, and the nets it changes lose their extracted parasitics.
+proc bypass_lead {macro buffer} {
+  set clock_pin [$macro findITerm A_CLK]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  set loads 0
+  foreach iterm [$input getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads != 1} {
+    return 0
+  }
+  set before [expr {[interface_arrival $macro] - [pin_arrival $clock_pin]}]
+  set moved {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+      lappend moved $iterm
+    }
+  }
+  [$buffer findITerm A] disconnect
+  set lead [expr {[interface_arrival $macro] - [pin_arrival $clock_pin]}]
+  if {[window_miss $lead] >= [window_miss $before]} {
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $input
+    utl::info FLW 947 [format "%s: without its lead buffer the lead would be about %.3f ns against %.3f ns, buffer kept" \
+      [$macro getName] $lead $before]
+    return 0
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  utl::info FLW 948 [format "%s: lead buffer taken out, lead about %.3f ns" [$macro getName] $lead]
+  return 1
+}
+
 proc raise_clock {macro buffer own_leaf} {
   set block [ord::get_db_block]
   set clock_pin [$macro findITerm A_CLK]
+  set before [expr {[interface_arrival $macro] - [pin_arrival $clock_pin]}]
+  set before_master [[$buffer getMaster] getName]
   set branch [[$buffer findITerm A] getNet]
   set driver [$branch getFirstOutput]
   if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
@@ -121,7 +210,7 @@ proc raise_clock {macro buffer own_leaf} {
   set lead [expr {[interface_arrival $macro] - [pin_arrival $clock_pin]}]
   set lead_buffer [[[$clock_pin getNet] getFirstOutput] getInst]
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  while {$lead > 0.38} {
+  while {$lead > $::lead_high} {
     set size [lsearch $sizes [[$lead_buffer getMaster] getName]]
     if {$size <= 0} {
       break
@@ -129,8 +218,39 @@ proc raise_clock {macro buffer own_leaf} {
     $lead_buffer swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size - 1}]]]
     set lead [expr {[interface_arrival $macro] - [pin_arrival $clock_pin]}]
   }
-  utl::info FLW 945 [format "%s: clocked from one branch higher with %s, lead about %.3f ns" [$macro getName] \
-    [[$lead_buffer getMaster] getName] $lead]
+  set delays {}
+  while {$lead > $::lead_high && [llength $delays] < 3} {
+    lappend delays [insert_delay $clock_pin $lead_buffer]
+    set lead [expr {[interface_arrival $macro] - [pin_arrival $clock_pin]}]
+  }
+
+  # A branch that leaves the lead farther from the window than before, as a far branch's long wire can, is
+  # given up, and the clock stays where it was.
+  if {[window_miss $lead] >= [window_miss $before]} {
+    foreach delay [lreverse $delays] {
+      remove_delay $delay
+    }
+    if {$own_leaf} {
+      set lead_net [[$lead_buffer findITerm X] getNet]
+      foreach iterm [$lead_net getITerms] {
+        if {[$iterm getInst] eq $macro} {
+          $iterm disconnect
+          $iterm connect $leaf
+        }
+      }
+      odb::dbInst_destroy $lead_buffer
+      odb::dbNet_destroy $lead_net
+    } else {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $branch
+      $buffer swapMaster [[ord::get_db] findMaster $before_master]
+    }
+    utl::info FLW 946 [format "%s: one branch higher gave a lead of about %.3f ns against %.3f ns, clock left as it was" \
+      [$macro getName] $lead $before]
+    return
+  }
+  utl::info FLW 945 [format "%s: clocked from one branch higher with %s and %d delay buffers, lead about %.3f ns" \
+    [$macro getName] [[$lead_buffer getMaster] getName] [llength $delays] $lead]
 }
 
 # SLOW TREE BUFFERS
@@ -156,10 +276,14 @@ foreach inst [$block getInsts] {
 utl::info FLW 941 "$upsized tree buffers made stronger"
 
 # SRAM LEADS
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
+# The macros are listed first, since a lead buffer may be taken out on the way.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
   }
+}
+foreach macro $macros {
   set clock_pin [$macro findITerm A_CLK]
   set driver [[$clock_pin getNet] getFirstOutput]
   set buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
@@ -204,8 +328,9 @@ foreach macro [$block getInsts] {
     }
     set last $lead
     set lead [expr {[interface_arrival $macro] - [pin_arrival $clock_pin]}]
-    # A size that gains nothing, or overshoots the other bound by more, is taken back.
+    # A size that gains nothing, moves the lead the wrong way, or overshoots the other bound by more, is taken back.
     if {abs($lead - $last) < 0.005 ||
+        ($last < $lead_low && $lead < $last) || ($last > $lead_high && $lead > $last) ||
         ($last > $lead_high && $lead < $lead_low && $lead_low - $lead > $last - $lead_high) ||
         ($last < $lead_low && $lead > $lead_high && $lead - $lead_high > $lead_low - $last)} {
       $buffer swapMaster [$db findMaster [lindex $buffer_sizes $size]]
@@ -242,6 +367,9 @@ foreach macro [$block getInsts] {
   }
   utl::info FLW 943 [format "%s: lead %.3f ns with %s, %.3f ns with %s and %d more buffers" [$macro getName] \
     $before $from $lead [[$buffer getMaster] getName] $added]
+  if {$lead < $raise_below && $added == 0 && [bypass_lead $macro $buffer]} {
+    continue
+  }
   if {$lead < $raise_below && [$buffer findITerm A] ne "NULL"} {
     raise_clock $macro $buffer 0
   }

@@ -73,7 +73,9 @@ foreach inst $kept_cells {
   $inst setDoNotTouch 1
 }
 if {$corner eq "slow"} {
-  repair_timing -setup -setup_margin 0.03 -skip_pin_swap
+  # On nets whose slew passes 1 ns the router's timer reads up to 0.33 ns less delay per path than sign-off's,
+  # so setup is repaired to a margin that covers it.
+  repair_timing -setup -setup_margin 0.35 -skip_pin_swap
 }
 repair_timing -hold -hold_margin 0.03
 report_state "repaired, before legalization"
