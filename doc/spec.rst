@@ -273,7 +273,7 @@ Minimum-size frames on all eight ports arrive at one frame every 99 core cycles 
 Power
 ~~~~~
 
-A 512x64 access costs about 80 pJ at the typical corner, 9.4 mW at 117.5 MHz. BIST on all 13 memories is near 130 mW, against about 45 mW for minimum-size broadcast on all ports, so BIST is expected to be the heavier workload. Both are measured, and the heavier is the signoff workload. These figures rest on the kit's SRAM power views and are estimates until measured on the routed netlist.
+A 512x64 access costs about 80 pJ at the typical corner, 9.4 mW at 117.5 MHz. BIST on all 13 memories is near 130 mW, against about 45 mW for minimum-size broadcast on all ports, so BIST is expected to be the heavier workload. Both are measured, and the heavier is the signoff workload. These figures rest on the kit's SRAM power views and are estimates. The measured power, in the integration notes, takes BIST over the port-A pass of the march, the part in which all 13 memories are accessed in every cycle, and the broadcast over the workload run's traffic window.
 
 Clock trees
 ~~~~~~~~~~~
