@@ -24,36 +24,36 @@ A frame is stored from its DA through its FCS. The stored FCS is not sent. ``tx_
 Units
 -----
 
-The planned size is the measured one: 43,077 standard cells in the core when the chip is synthesized flat at ``NUM_CLASSES`` = 2, and 43,148 with the 71 signal pad cells, which is the figure that sign-off records. The first plan gave about 33,000. The measured column counts each unit synthesized alone with the chip's libraries, barred cells and register policy, with pads and SRAM macros left out (run record `Planned size by unit`).
+The planned size is the measured one: 43,865 standard cells in the core when the chip is synthesized flat at ``NUM_CLASSES`` = 2, and 43,936 with the 71 signal pad cells, which is the figure that sign-off records. The first plan gave about 33,000. The measured column counts each unit synthesized alone with the chip's libraries, barred cells and register policy, with pads and SRAM macros left out (run record `Planned size by unit`).
 
 =========================================== ============ ================================================================ ======= ========
 unit                                        clock        function                                                         planned measured
 =========================================== ============ ================================================================ ======= ========
-``rmii_mac`` x8                             REF_CLK, clk MAC receive and transmit, FCS, word crossings                    11,000  15,320
+``rmii_mac`` x8                             REF_CLK, clk MAC receive and transmit, FCS, word crossings                    11,000  15,360
 ``tdm_wheel``                               clk          slot counter, bank muxes, bank address and data registers        4,500   2,815
 ``ingress_parser``                          clk          header fields, class map, frame end requests                     1,000   4,833
-``fdb``                                     clk          two-way hashed table, lookup, learning, aging                    3,500   3,007
-``queue_mgr``                               clk          free-cell list, chains, entries, descriptors, queues, admission  4,500   4,608
-``egress_sched`` x8, ``tx_fetch``           clk          strict priority over WRR, chain walk, copy release               3,000   2,473
-``csr``, ``spi_slave``, ``mdio_master``     clk          register file, counters, SPI, MDIO                               4,000   5,732
-``jtag_tap``, ``mbist_ctrl``, SRAM wrappers TCK, clk     TAP, test control, march engine, collars and comparators,        1,500   2,137
+``fdb``                                     clk          two-way hashed table, lookup, learning, aging                    3,500   3,000
+``queue_mgr``                               clk          free-cell list, chains, entries, descriptors, queues, admission  4,500   5,342
+``egress_sched`` x8, ``tx_fetch``           clk          strict priority over WRR, chain walk, copy release               3,000   2,478
+``csr``, ``spi_slave``, ``mdio_master``     clk          register file, counters, SPI, MDIO                               4,000   5,744
+``jtag_tap``, ``mbist_ctrl``, SRAM wrappers TCK, clk     TAP, test control, march engine, collars and comparators,        1,500   2,140
                                                          SRAM output registers
 core level                                  REF_CLK, clk reset synchronizers, REF_CLK mux, scan enable gate, scan muxes   none    33
-sum of the units                                                                                                          33,000  40,958
-chip, synthesized flat                                                                                                            43,077
+sum of the units                                                                                                          33,000  41,745
+chip, synthesized flat                                                                                                            43,865
 =========================================== ============ ================================================================ ======= ========
 
-The flat chip holds 2,119 cells (4.9%) more than the sum of its units. Every unit keeps exactly the registers it has alone, 10,622 in all, so the difference is combinational: the flat synthesis builds more of the logic from two-input gates and stronger cells. We therefore take the measured column as each unit's share and the flat count as the chip's size.
+The flat chip holds 2,120 cells (4.8%) more than the sum of its units. Every unit keeps exactly the registers it has alone, 10,727 in all, so the difference is combinational: the flat synthesis builds more of the logic from two-input gates and stronger cells. We therefore take the measured column as each unit's share and the flat count as the chip's size.
 
 The estimate was low in these units:
 
-* The MACs take 1,915 cells each against about 1,375 planned. Of their 541 flops, 300 are in the two word crossings, one a direction, which hold a word of 64 data bits with its count and flags on both sides.
+* The MACs take 1,920 cells each against about 1,375 planned. Of their 547 flops, 300 are in the two word crossings, one a direction, which hold a word of 64 data bits with its count and flags on both sides.
 * The parser was planned as header extraction alone. It also holds each port's source address until the frame ends good (384 flops), a queue of frame ends with their lookup results and classes (344 flops) and the pending lookups (96 flops).
-* The register file holds 48 counters of 16 bits, four per port and one drop counter per queue, in 768 flops, with their read path. ``csr`` alone takes 4,995 cells, more than the plan gave the register file, SPI and MDIO together.
-* The queue manager is near its plan (4,608 against 4,500). Its heads and tails of 16 queues take 288 flops, the two 8-deep prefetches 144 and the per-port admission counts 72.
-* The test row is over because the 13 SRAM wrappers take 1,693 cells, mostly their registered outputs (1,036 flops). The TAP and the BIST controller take 444 cells, under the plan.
+* The register file holds 48 counters of 16 bits, four per port and one drop counter per queue, in 768 flops, with their read path. ``csr`` alone takes 5,008 cells, more than the plan gave the register file, SPI and MDIO together.
+* The queue manager is over its plan (5,342 against 4,500). Its heads and tails of 16 queues take 288 flops, the two 8-deep prefetches 144, the per-port entry counts 72 and the cells that each port may still take 56, with the adders and compares of that limit.
+* The test row is over because the 13 SRAM wrappers take 1,693 cells, mostly their registered outputs (1,036 flops). The TAP and the BIST controller take 447 cells, under the plan.
 
-The wheel (2,815), the address table (3,007) and the schedulers with the fetch (2,473) came in under the plan. The eight banks share one address and one data bus, so the wheel drives them from one set of registers, and a scheduler with two classes takes 85 cells.
+The wheel (2,815), the address table (3,000) and the schedulers with the fetch (2,478) came in under the plan. The eight banks share one address and one data bus, so the wheel drives them from one set of registers, and a scheduler with two classes takes 85 cells.
 
 The number of traffic classes per port is the parameter ``NUM_CLASSES`` (2 to 8) of ``pktbuf``. It sizes the queue state, the WRR weights and credits and the per-queue drop counters. Throughput does not depend on it. It was set after the first synthesis, as recorded in the run records, to come nearest the first plan's 33,000 cells without padding or cutting function.
 
