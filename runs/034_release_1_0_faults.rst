@@ -33,6 +33,8 @@ A few lines from the logs on release 1.0::
 
 The MBIST_STATUS fault needs two synchronizers that resolve one TCK edge apart, which a zero-delay simulation of the chip cannot show. Its bench runs the TAP alone with a model of ``sync_cell`` whose first stage takes the old or the new value at random when its input moved within 0.5 ns before the edge, against a modelled memory test whose busy and done change on one clk edge. Some of the zero captures come from that window and some from a TCK edge between the two arrivals.
 
+The other two faults lie in the constraints and in the sign-off configuration, and no bench run can fail on them. Release 1.0's four cycles against a 2 ns output delay let sign-off accept MISO settling at the pin up to about 62 ns after SCK fell, after a 10 MHz master samples it, while its layout in fact gave 13.4 ns from the clock to the pin (+1.4 ns against the new two-cycle budget). The power window took the mean of the whole march. Their checks are sign-off's output timing of spi_miso and its power check over the new window (``mbist_all_start_ns`` to ``mbist_all_end_ns``), which the release 1.0 bench does not print, so its power check cannot run there.
+
 The unit benches under ``tests/unit`` were brought to the new ports, and their new checks fail on release 1.0 where the ports exist: fdb_tb (3 errors, ticks 1,346, 244 and 22 cycles after a write), jtag_tap_tb (3), tb_queue_mgr (43) and regif_tb (185 early MISO enables and a_miso_holds).
 
 The spi_miso pin monitor that the bench now keeps in every run never fired on release 1.0. A release after a driven 1 reads 1 at the pin through the bench's pull-up, so the fault shows only through the assertion. On the first gate-level power run the monitor fired in the scan phase of the mbist run, where the chains shift through the MISO flops, so it now judges neither test mode nor rst_n.
