@@ -2,8 +2,10 @@
 # The ring generator joins the ring to the pads' supply rails only on the east and west edges. On the north and
 # south edges the core current of the VDD pads then had to run along the pad ring to a corner first, and the
 # middle of the VDD ring there took more than its share of the drop. The VDD ring is the outer ring, on
-# TopMetal2 along these edges, so each VDD pad is joined to it straight across the gap by a TopMetal2 plate as
-# wide as the pad's own TopMetal2 rail.
+# TopMetal2 along these edges, so each VDD pad is joined to it straight across the gap by TopMetal2 fingers
+# that span the pad's own TopMetal2 rail. TopMetal2 wider than 30 um needs slits, so no finger is wider than 20 um.
+set finger_max_um 20.0
+set finger_gap_um 4.0
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set vdd [$block findNet VDD]
@@ -67,9 +69,18 @@ foreach inst [$block getInsts] {
     error "pad_plates: [$inst getName] has no vdd shape on TopMetal2"
   }
 
+  # Fingers of equal width, on a 10 nm grid, across the rail
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round($finger_gap_um * $dbu)}]
+  set span [expr {[$rail xMax] - [$rail xMin]}]
+  set fingers [expr {int(ceil(double($span + $gap) / ($finger_max_um * $dbu + $gap)))}]
+  set width [expr {(($span - ($fingers - 1) * $gap) / $fingers) / 10 * 10}]
   set y_low [expr {min([$ring yMin], [$rail yMin])}]
   set y_high [expr {max([$ring yMax], [$rail yMax])}]
-  odb::dbSBox_create $plates $top_metal2 [$rail xMin] $y_low [$rail xMax] $y_high STRIPE
+  for {set finger 0} {$finger < $fingers} {incr finger} {
+    set x_low [expr {[$rail xMin] + $finger * ($width + $gap)}]
+    odb::dbSBox_create $plates $top_metal2 $x_low $y_low [expr {$x_low + $width}] $y_high STRIPE
+  }
   incr joined
 }
-puts "pad_plates: $joined VDD pads joined to the ring on TopMetal2"
+puts "pad_plates: $joined VDD pads joined to the ring on TopMetal2, $fingers fingers of [expr {$width / double($dbu)}] um each"
