@@ -203,7 +203,7 @@ Signals route on Metal1 to Metal5, sharing Metal5 with the grid. TopMetal1 and T
 Power grid
 ----------
 
-A TopMetal1 and TopMetal2 ring around the core is fed by the 12 core supply pads. TopMetal1 straps (vertical, 0.021 ohm/sq, 2.2 um wide) and TopMetal2 straps (horizontal, 0.0145 ohm/sq, 6 um wide) cover the core at a 75.6 um pitch, and the ring is 14 um wide on each. The ring generator joins the ring to the pads' rails on the east and west edges only, so each VDD pad of the north and south edges is joined to the VDD ring, the outer one, by a TopMetal2 plate as wide as the pad's TopMetal2 rail. The VSS pads there reach their inner ring through the pad ring and its corners. The TopMetal1 straps stay narrow because each one's via stacks down to the rails take Metal2 to Metal5 tracks at every row. Metal5 stripes cross each SRAM's Metal4 VDD!, VDDARRAY! and VSS! pins and join the TopMetal1 straps. Metal1 follow-pin rails feed the rows. Metal5 is shared with signals, so the grid uses it only for the macro stripes and for hot-spot straps that an IR map justifies.
+A TopMetal1 and TopMetal2 ring around the core is fed by the 12 core supply pads. TopMetal1 straps (vertical, 0.021 ohm/sq, 2.2 um wide) and TopMetal2 straps (horizontal, 0.0145 ohm/sq, 6 um wide) cover the core at a 75.6 um pitch, and the ring is 14 um wide on each. The ring generator joins the ring to the pads' rails on the east and west edges only, so each VDD pad of the north and south edges is joined to the VDD ring, the outer one, by three TopMetal2 fingers of 19 um across the pad's TopMetal2 rail, since TopMetal2 wider than 30 um needs slits. The VSS pads there reach their inner ring through the pad ring and its corners. The TopMetal1 straps stay narrow because each one's via stacks down to the rails take Metal2 to Metal5 tracks at every row. Metal5 stripes cross each SRAM's Metal4 VDD!, VDDARRAY! and VSS! pins and join the TopMetal1 straps. Metal1 follow-pin rails feed the rows. Metal5 is shared with signals, so the grid uses it only for the macro stripes and for hot-spot straps that an IR map justifies.
 
 The static drop limit is 2% (24 mV) per rail at 1.25 times the power of the heavier workload. Drop is linear in current, so the limit is 1.6% (19.2 mV) at the workload's own power. We split it as pad and ring 6 mV, straps 6 mV, and rails, macro stripes and vias 7 mV.
 

@@ -55,7 +55,7 @@ Cells at synthesis went from 43,148 to 43,936 (10,727 registers, from 10,622). C
 Power window
 ------------
 
-On the release 1.0 layout the port-A pass reads 155.65 mW, against 116.95 mW over the whole march, and on the final layout 156.94 mW, of which the macros take 91.6 mW. The broadcast workload reads 78.04 mW.
+On the release 1.0 layout the port-A pass reads 155.65 mW, against 116.95 mW over the whole march, and on the final layout 157.00 mW, of which the macros take 91.6 mW. The broadcast workload read 78.04 mW on the layout with single plates.
 
 Hot spots and pad plates
 ------------------------
@@ -65,23 +65,23 @@ At that power the VDD ring of the grid of release 1.0 read above its 6 mV share 
 ========  ==========================  =====  ========  =======================
 spot      place (um)                  rail   before    after the pad plates
 ========  ==========================  =====  ========  =======================
-H7        ring, north edge x 1,131    VDD    7.25 mV   3.84 mV at most on the
+H7        ring, north edge x 1,131    VDD    7.25 mV   3.89 mV at most on the
 H8        ring, south edge x 1,509    VDD    7.20 mV   ring, on either edge
 H9        ring, north edge x 2,340    VDD    6.06 mV
 ========  ==========================  =====  ========  =======================
 
-The current map of sign-off's drop analysis showed that the north and south VDD pads fed only 8 to 11 mA each, against 28 to 29 mA from the east and west VDD pads. The ring generator joins the ring to the pads' rails only on the east and west edges. The north and south pads' current ran along the pad ring to a corner and back along the core ring. A first trial with TopMetal2 straps of 12 um instead of 6 um made it worse (7.52 mV at the north ring), since it did not touch that path. ``flow/pad_plates.tcl`` now joins each VDD pad of the north and south edges to the outer VDD ring by a TopMetal2 plate as wide as the pad's rail (65 um). The VSS pads of those edges are left as they were, since a plate to the inner ring would cross the VDD ring and its straps, and VSS had no hot spot (ring level at most 5.38 mV).
+The current map of sign-off's drop analysis showed that the north and south VDD pads fed only 8 to 11 mA each, against 28 to 29 mA from the east and west VDD pads. The ring generator joins the ring to the pads' rails only on the east and west edges. The north and south pads' current ran along the pad ring to a corner and back along the core ring. A first trial with TopMetal2 straps of 12 um instead of 6 um made it worse (7.52 mV at the north ring), since it did not touch that path. ``flow/pad_plates.tcl`` now joins each VDD pad of the north and south edges to the outer VDD ring across the pad's rail (65 um). It first drew one TopMetal2 plate of that width, which the kit's extra rule group 5 marked four times in the first release run (``Slt.c.TM2``, TopMetal2 wider than 30 um needs slits). The plate is now three fingers of 19 um, 4 um apart. The VSS pads of those edges are left as they were, since a plate to the inner ring would cross the VDD ring and its straps, and VSS had no hot spot (ring level at most 5.38 mV).
 
 =============================  ==============================  ===========================
 workload (own power)           before (mended RTL, old grid)   after (pad plates)
 =============================  ==============================  ===========================
-BIST, VDD worst pin            9.01 mV, 3 ring hot spots       7.09 mV, none
-BIST, VSS worst pin            7.81 mV, none                   7.77 mV, none
+BIST, VDD worst pin            9.01 mV, 3 ring hot spots       7.14 mV, none
+BIST, VSS worst pin            7.81 mV, none                   7.86 mV, none
 broadcast, VDD worst pin       4.42 mV, none                   3.30 mV, none
 broadcast, VSS worst pin       3.75 mV, none                   3.71 mV, none
 =============================  ==============================  ===========================
 
-The after column is the final layout (156.94 mW and 78.04 mW). The maps at 1.25 times the power, on the scale of 0 to 13 mV of run 029, are ``doc/figures/ir/plates_before`` and ``doc/figures/ir/plates_after``, with their hot-spot tables.
+The after column is the final layout, with the fingers (157.00 mW; the broadcast figures are those of the single plates, 78.04 mW). The maps at 1.25 times the power, on the scale of 0 to 13 mV of run 029, are ``doc/figures/ir/plates_before`` and ``doc/figures/ir/plates_after``, with their hot-spot tables.
 
 Timing and clocks
 -----------------
@@ -90,21 +90,21 @@ On the first build with the plates, sign-off's slack check failed in one endpoin
 
     fail setup/func/slow_1p08V_125C: -0.022487 ns (at least 0), u_core.u_wheel.slot[1]$_DFF_PN0_/Q to u_core.u_wheel.bank_men[4]$_DFF_PN0_/D
 
-The ECO's own timer read +0.249 ns on the same path. Its stages drive 0.13 to 0.43 pF with slews of 1.0 to 1.5 ns, where the router's delays were up to 0.14 ns a stage shorter than sign-off's, 0.33 ns in all. The ECO now repairs setup to a 0.35 ns margin in its slow round. Sign-off then read +0.080 ns.
+The ECO's own timer read +0.249 ns on the same path. Its stages drive 0.13 to 0.43 pF with slews of 1.0 to 1.5 ns, where the router's delays were up to 0.14 ns a stage shorter than sign-off's, 0.33 ns in all. The ECO now repairs setup to a 0.35 ns margin in its slow round. Sign-off then read +0.080 ns, and +0.312 ns on the final layout, where the placement moved with the plate fingers.
 
-``make check-clocks`` then failed three items at the slow corner: skew 0.732 ns (limit 0.6), u_bank3's lead 0.520 ns and u_desc's -0.089 ns (window 0.2 to 0.4). The clock ECO had raised both macros one branch up the tree and kept the result as it came. u_bank3's lead was too long even with the smallest buffer, and u_desc's upper branch lay 350 um away, which made its clock later. A raise now adds delay buffers while its lead is too long and is given up when it ends farther from the window than it started. A resize that moves the lead the wrong way is taken back, and a lead buffer whose input net feeds nothing else is taken out where that helps, which gave u_desc 0.350 ns.
+``make check-clocks`` then failed three items at the slow corner: skew 0.732 ns (limit 0.6), u_bank3's lead 0.520 ns and u_desc's -0.089 ns (window 0.2 to 0.4). The clock ECO had raised both macros one branch up the tree and kept the result as it came. u_bank3's lead was too long even with the smallest buffer, and u_desc's upper branch lay 350 um away, which made its clock later. A raise now adds delay buffers while its lead is too long and is given up when it ends farther from the window than it started. A resize that moves the lead the wrong way is taken back, and a lead buffer whose input net feeds nothing else is taken out where that helps, which gave u_desc 0.350 ns on that build.
 
 ================================  =====================  ====================
 item (slow corner)                before                 after
 ================================  =====================  ====================
-setup, func                       -0.022 ns              +0.071 ns
-hold, fast                        +0.063 ns              +0.068 ns
-clock skew                        0.732 ns               0.525 ns
+setup, func                       -0.022 ns              +0.312 ns
+hold, fast                        +0.063 ns              +0.057 ns
+clock skew                        0.732 ns               0.518 ns
 u_bank3 lead                      0.520 ns               within 0.2 to 0.4 ns
-u_desc lead                       -0.089 ns              0.350 ns
+u_desc lead                       -0.089 ns              within 0.2 to 0.4 ns
 ================================  =====================  ====================
 
 Checks made before the release run
 ----------------------------------
 
-On the final layout, built from commit 4e65072 in the main build folder: sign-off's ``--only`` runs of lock, design, size, bench, placement, routing, slack, power, constrained, exceptions, structure, equiv, crossings, rtl, antenna, parasitics, electrical, corners, grid, macros, clocks, sdc and ir all passed, as did the own checks check-utilization (55.6%), check-latency (34 cycles), check-xprop, check-status-crossing, check-scan, check-bist (22 of 22) and check-clocks. ``make record`` renewed ``runs/signoff.csv``. DRC, LVS, gatesim, mutants and coverage on this layout, check-assertions and check-bist-sdf were left to the release run.
+On the final layout, built from the inputs of commit 44db17a in the main build folder: sign-off's ``--only`` runs of lock, design, size, bench, placement, routing, slack, power, constrained, exceptions, structure, equiv, crossings, rtl, antenna, parasitics, electrical, corners, grid, macros, clocks, sdc and ir all passed, as did the own checks check-utilization (55.7%), check-clocks (skew 0.518 ns slow, SRAM leads 0.238 to 0.358 ns) and, on the build before the plate fingers, check-latency (34 cycles), check-xprop, check-status-crossing, check-scan and check-bist (22 of 22). ``make record`` renewed ``runs/signoff.csv``. DRC, LVS, gatesim, mutants and coverage on this layout, check-assertions and check-bist-sdf were left to the release run.
