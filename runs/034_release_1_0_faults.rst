@@ -55,7 +55,7 @@ Cells at synthesis went from 43,148 to 43,936 (10,727 registers, from 10,622). C
 Power window
 ------------
 
-On the release 1.0 layout the port-A pass reads 155.65 mW, against 116.95 mW over the whole march, and on the final layout 157.00 mW, of which the macros take 91.6 mW. The broadcast workload read 78.04 mW on the layout with single plates.
+On the release 1.0 layout the port-A pass reads 155.65 mW, against 116.95 mW over the whole march, and on the final layout 157.00 mW, of which the macros take 91.6 mW. The broadcast workload reads 78.07 mW.
 
 Hot spots and pad plates
 ------------------------
@@ -77,11 +77,11 @@ workload (own power)           before (mended RTL, old grid)   after (pad plates
 =============================  ==============================  ===========================
 BIST, VDD worst pin            9.01 mV, 3 ring hot spots       7.14 mV, none
 BIST, VSS worst pin            7.81 mV, none                   7.86 mV, none
-broadcast, VDD worst pin       4.42 mV, none                   3.30 mV, none
-broadcast, VSS worst pin       3.75 mV, none                   3.71 mV, none
+broadcast, VDD worst pin       4.42 mV, none                   3.28 mV, none
+broadcast, VSS worst pin       3.75 mV, none                   3.81 mV, none
 =============================  ==============================  ===========================
 
-The after column is the final layout, with the fingers (157.00 mW; the broadcast figures are those of the single plates, 78.04 mW). The maps at 1.25 times the power, on the scale of 0 to 13 mV of run 029, are ``doc/figures/ir/plates_before`` and ``doc/figures/ir/plates_after``, with their hot-spot tables.
+The after column is the final layout, with the fingers (157.00 mW and 78.07 mW). The maps at 1.25 times the power, on the scale of 0 to 13 mV of run 029, are ``doc/figures/ir/plates_before`` and ``doc/figures/ir/plates_after``, with their hot-spot tables.
 
 Timing and clocks
 -----------------
