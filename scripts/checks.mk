@@ -70,11 +70,17 @@ check-assertions:
 	done; echo "runs: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # MBIST_STATUS ACROSS THE CLOCK DOMAINS
-# The TAP alone reads MBIST_STATUS as a modelled memory test ends, at two TCK rates and random phases against clk.
-# The engine drops busy and raises done on one clk edge, and a synchronizer model in place of sync_cell resolves its
-# first stage at random when its input moved just before the edge. No capture after busy may read busy 0 with done
-# 0 or with other fail bits. STATUS_TAP names the TAP under test, to show the check failing on another copy, and
-# STATUS_ARGS passes +trials=N or +seed=N.
+# The TAP alone reads MBIST_STATUS from a modelled memory test engine, at two TCK rates and random phases against
+# clk. The engine raises done two clk cycles before busy falls, and a synchronizer model in place of sync_cell
+# resolves its first stage at random when its input moved just before the edge. Plain trials read the status as a
+# march ends. Pause trials hold TCK low in Run-Test/Idle for a random time across a march's start, its end or an
+# rst_n pulse, and read the status back to back after the pause. Every capture must be a value of the status table
+# and must match the engine at the TCK edge two before the capture edge, or just before a change within the
+# metastability window of that edge. No capture after busy may read busy 0 with done 0 or with other fail bits
+# unless rst_n or an abort came between. The check also fails when too few first-stage samples fall near a change
+# or too few changes of busy or done fall within the pauses. STATUS_TAP names the TAP under test, to show the check
+# failing on another copy. STATUS_ARGS passes +trials=N, +pauses=N, +seed=N or +one_edge, which drops busy and
+# raises done on one clk edge as the engine of release 1.0.1 did.
 STATUS_BUILD = $(CHECKS_BUILD)/status_crossing
 STATUS_TAP ?= rtl/jtag_tap.sv
 STATUS_ARGS ?=
