@@ -400,7 +400,7 @@ module csr #(
         A_FDB_MAC_HI[3:0]:   read_value = {4'b0, entry_age, entry_static, entry_valid, 5'b0, fdb_port, fdb_mac_hi};
         A_FDB_CMD[3:0]:      read_value = {21'b0, fdb_status, fdb_busy, 8'b0};
         A_MDIO_CMD[3:0]:     read_value = {mdio_busy_any, 15'b0, mdio_rdata};
-        A_MBIST_STATUS[3:0]: read_value = {17'b0, mbist_busy, mbist_done, mbist_fail};
+        A_MBIST_STATUS[3:0]: read_value = {17'b0, mbist_busy & ~mbist_done, mbist_done, mbist_fail};
         default:             read_value = '0;
       endcase
     end else if (page_config) begin

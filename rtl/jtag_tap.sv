@@ -48,7 +48,7 @@ module jtag_tap (
   logic        test_mode_q;
   logic        done_sync;
   logic        busy_sync;
-  logic        busy_late;
+  logic        busy_shown;
   logic [12:0] fail_qualified;
 
   // STATUS FROM THE CORE
@@ -66,16 +66,10 @@ module jtag_tap (
     .q     (busy_sync)
   );
 
-  // Busy and done change on one clk edge, and their synchronizers can resolve
-  // one tck edge apart. Busy takes one more stage, so it is never seen clear
-  // before done is seen set.
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      busy_late <= 1'b0;
-    end else begin
-      busy_late <= busy_sync;
-    end
-  end
+  // The engine raises done two clk cycles before busy falls, so done is never synchronized later than busy's
+  // fall. Busy is shown only while done is not, so a capture reads busy, done or neither, each from the status a
+  // couple of TCK edges before it, whatever pause in TCK came before.
+  assign busy_shown = busy_sync & ~done_sync;
 
   // The fail bits are only read while the synchronized done says they hold.
   assign fail_qualified = done_sync ? mbist_fail : '0;
@@ -148,7 +142,7 @@ module jtag_tap (
       case (ir)
         IR_IDCODE:       dr_shift <= IDCODE_VALUE;
         IR_MBIST_RUN:    dr_shift <= {31'b0, mbist_run};
-        IR_MBIST_STATUS: dr_shift <= {16'b0, 1'b0, busy_late, done_sync, fail_qualified};
+        IR_MBIST_STATUS: dr_shift <= {16'b0, 1'b0, busy_shown, done_sync, fail_qualified};
         default:         dr_shift <= '0;
       endcase
     end else if (state == SHIFT_DR) begin

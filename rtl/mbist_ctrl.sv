@@ -34,7 +34,8 @@ module mbist_ctrl (
     MARCH,
     QUIESCE,
     EXIT,
-    DRAIN
+    DRAIN,
+    LEAD
   } state_t;
 
   state_t     state;
@@ -113,7 +114,8 @@ module mbist_ctrl (
     end else begin
       bist_clear <= 1'b0;
 
-      if (!run_sync) begin
+      // Done is cleared only once busy has fallen, so the pair never changes both bits at once.
+      if (!run_sync && state != LEAD) begin
         done <= 1'b0;
       end
 
@@ -193,10 +195,21 @@ module mbist_ctrl (
         // The last compare reaches fail_status before done rises.
         DRAIN: begin
           if (wait_count == 2'd2) begin
+            state      <= LEAD;
+            wait_count <= '0;
+            done       <= run_sync && !aborting;
+          end else begin
+            wait_count <= wait_count + 2'd1;
+          end
+        end
+
+        // Busy falls two cycles after done rises. Every crossing's delay is under one cycle, so a TCK edge that
+        // samples busy clear also samples done set.
+        LEAD: begin
+          if (wait_count == 2'd1) begin
             state      <= IDLE;
             wait_count <= '0;
             busy       <= 1'b0;
-            done       <= run_sync && !aborting;
           end else begin
             wait_count <= wait_count + 2'd1;
           end

@@ -12,8 +12,10 @@ module jtag_tap_tb;
   logic        mbist_busy = 1'b0;
   logic [12:0] mbist_fail = '0;
   int          errors = 0;
+  bit          tck_held = 1'b0;
 
-  always #20 tck = ~tck;
+  // TCK stays low while held
+  always #20 tck = tck ? 1'b0 : !tck_held;
 
   jtag_tap u_tap (
     .tck, .trst_n, .tms, .tdi, .tdo, .tdo_oe,
@@ -63,11 +65,20 @@ module jtag_tap_tb;
   endtask
 
   // From Run-Test/Idle through a shift of length bits back to Run-Test/Idle.
+  // With resume set, TCK is held low on entry and its first rising edge
+  // leaves Run-Test/Idle.
   task automatic shift(input bit ir_scan, input int length, input logic [31:0] data_in,
-                       output logic [31:0] data_out, input int pause_at = -1);
+                       output logic [31:0] data_out, input int pause_at = -1, input bit resume = 1'b0);
     logic bit_out, oe;
     data_out = '0;
-    move(1'b1);
+    if (resume) begin
+      tms = 1'b1;
+      tck_held = 1'b0;
+      @(posedge tck);
+      #1;
+    end else begin
+      move(1'b1);
+    end
     if (ir_scan) move(1'b1);
     move(1'b0);
     move(1'b0);
@@ -102,6 +113,13 @@ module jtag_tap_tb;
     mbist_busy = busy;
     repeat (idle) move(1'b0);
     shift(1'b0, 16, 32'h0, data_out);
+  endtask
+
+  // TCK is held low from its next falling edge
+  task automatic hold_tck(input real hold_ns);
+    @(negedge tck);
+    tck_held = 1'b1;
+    #(hold_ns);
   endtask
 
   logic [31:0] out;
@@ -174,10 +192,10 @@ module jtag_tap_tb;
     load_ir(4'b0100, captured);
     shift(1'b0, 16, 32'h0, out);
     check("status while busy", out, 32'h4000);
-    mbist_busy = 1'b0;
     mbist_done = 1'b1;
     shift(1'b0, 16, 32'h0, out);
-    check("status right after the end, busy still seen", out, 32'h6A5A);
+    check("status once done is set, busy still high", out, 32'h2A5A);
+    mbist_busy = 1'b0;
     shift(1'b0, 16, 32'h0, out);
     check("status when done", out, 32'h2A5A);
     mbist_done = 1'b0;
@@ -185,17 +203,38 @@ module jtag_tap_tb;
     shift(1'b0, 16, 32'h0, out);
     check("status cleared", out, 32'h0000);
 
-    // BUSY STAGES
-    // A change of busy reaches a capture on the fourth rising edge of TCK
-    // after it, one of done on the third.
+    // SYNCHRONIZER STAGES
+    // A change of busy or done reaches a capture on the third rising edge of
+    // TCK after it.
     status_after(1'b1, 0, out);
-    check("busy rise, capture on the third edge", out, 32'h0000);
+    check("busy rise, capture on the third edge", out, 32'h4000);
     status_after(1'b0, 0, out);
-    check("busy fall, capture on the third edge", out, 32'h4000);
-    status_after(1'b1, 1, out);
-    check("busy rise, capture on the fourth edge", out, 32'h4000);
-    status_after(1'b0, 1, out);
-    check("busy fall, capture on the fourth edge", out, 32'h0000);
+    check("busy fall, capture on the third edge", out, 32'h0000);
+
+    // PAUSED TCK
+    // Status that changes while TCK is held low in Run-Test/Idle is read by the
+    // first scan after the pause.
+    mbist_busy = 1'b1;
+    shift(1'b0, 16, 32'h0, out);
+    check("status while busy, before a pause", out, 32'h4000);
+    hold_tck(2000.0);
+    mbist_done = 1'b1;
+    mbist_fail = 13'h0101;
+    #40;
+    mbist_busy = 1'b0;
+    shift(1'b0, 16, 32'h0, out, -1, 1'b1);
+    check("end in a pause, first scan", out, 32'h2101);
+    hold_tck(2000.0);
+    mbist_done = 1'b0;
+    mbist_fail = '0;
+    #40;
+    mbist_busy = 1'b1;
+    shift(1'b0, 16, 32'h0, out, -1, 1'b1);
+    check("start in a pause, first scan", out, 32'h4000);
+    hold_tck(2000.0);
+    mbist_busy = 1'b0;
+    shift(1'b0, 16, 32'h0, out, -1, 1'b1);
+    check("abort in a pause, first scan", out, 32'h0000);
 
     if (errors == 0) begin
       $display("BENCH PASS");

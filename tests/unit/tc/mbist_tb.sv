@@ -141,6 +141,32 @@ module mbist_tb;
     end
   end
 
+  // STATUS ORDER
+  // The TAP reads busy and done through separate synchronizers, so done must rise two cycles before busy falls,
+  // and done may clear only while busy is low.
+  logic busy_before = 1'b0;
+  logic done_before = 1'b0;
+  int   done_rise = 0;
+
+  always @(posedge clk) begin
+    #1;
+    if (busy !== busy_before && done !== done_before) begin
+      $display("BENCH ERROR busy and done changed on one edge at cycle %0d", cycle);
+      errors++;
+    end
+    if (done && !done_before) done_rise = cycle;
+    if (!busy && busy_before && done && cycle - done_rise != 2) begin
+      $display("BENCH ERROR busy fell %0d cycles after done rose", cycle - done_rise);
+      errors++;
+    end
+    if (!done && done_before && busy) begin
+      $display("BENCH ERROR done cleared while busy at cycle %0d", cycle);
+      errors++;
+    end
+    busy_before = busy;
+    done_before = done;
+  end
+
   task automatic expect_equal(input string what, input int got, input int want);
     if (got != want) begin
       $display("BENCH ERROR %s: got %0d, want %0d", what, got, want);
@@ -209,6 +235,19 @@ module mbist_tb;
         release_run();
         full_march("second march", '0);
         release_run();
+
+        // A request cleared so that the engine sees it fall right after done rises leaves done set until busy
+        // has fallen. The request is cleared one cycle into the drain (state 6).
+        mbist_run = 1'b1;
+        while (u_mbist.state != 3'd6) @(posedge clk);
+        @(posedge clk);
+        #1;
+        mbist_run = 1'b0;
+        @(posedge done);
+        repeat (10) @(posedge clk);
+        #1;
+        expect_equal("busy after a late clear", int'(busy), 0);
+        expect_equal("done after a late clear", int'(done), 0);
       end
 
       "corrupt": begin
