@@ -46,3 +46,26 @@ proc write_corner_spef {raw_file spef_file corner} {
   close $kept
   file rename -force $part $spef_file
 }
+
+# VIA RESISTANCE
+# setRC.tcl sets each cut layer to a tenth of the technology LEF's resistance for the estimates, and the database
+# keeps that value. Extraction takes the cut resistance from the database, so it is set back to the LEF's first.
+proc use_lef_cut_resistance {lef_file} {
+  set tech [ord::get_db_tech]
+  set lef [open $lef_file]
+  set layer ""
+  set cut 0
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [$tech findLayer $layer] setResistance $ohms
+    } elseif {[regexp {^\s*END\s} $line]} {
+      set cut 0
+    }
+  }
+  close $lef
+}

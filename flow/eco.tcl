@@ -26,6 +26,7 @@ set block [ord::get_db_block]
 source $::env(PROJECT)/flow/corner_spef.tcl
 proc read_extracted {tag} {
   set spef $::env(ECO_REPORTS)/eco_${tag}_$::corner.spef
+  use_lef_cut_resistance $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
   write_spef $spef.raw
   write_corner_spef $spef.raw $spef $::corner
@@ -68,13 +69,27 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
+# Sign-off judges the slew of nets that the constraints hold constant, such as test mode, which the timer sees with
+# no transition. Their case values are lifted for this repair, and the constraints are read again after it.
+foreach inst $kept_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      unset_case_analysis [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+foreach port [all_inputs] {
+  unset_case_analysis $port
+}
 repair_design -slew_margin 5 -cap_margin 5
+read_sdc $::env(PROJECT)/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
 foreach inst $kept_cells {
   $inst setDoNotTouch 1
 }
 if {$corner eq "slow"} {
-  # On nets whose slew passes 1 ns the router's timer reads up to 0.33 ns less delay per path than sign-off's,
-  # so setup is repaired to a margin that covers it.
+  # Setup is repaired to a 0.35 ns margin, which is kept as headroom. With the LEF's via resistance the router's
+  # timer reads the worst setup slack within 0.05 ns of sign-off's.
   repair_timing -setup -setup_margin 0.35 -skip_pin_swap
 }
 repair_timing -hold -hold_margin 0.03

@@ -89,6 +89,8 @@ if {$step eq "liberty"} {
   # nominal rules, and the port nets are left out as in the other corners' files.
   set spef $::env(HANDOFF_SPEF)
   if {![file exists $spef]} {
+    source $project/flow/corner_spef.tcl
+    use_lef_cut_resistance $platform/lef/sg13g2_tech.lef
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
     set raw $run_dir/pktbuf_$corner.spef.raw
     write_spef $raw

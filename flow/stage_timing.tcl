@@ -18,19 +18,20 @@ read_db $::env(CHECK_DB)
 source $platform/setRC.tcl
 
 # PARASITICS
-# Extraction writes the corner's SPEF once, for the other modes to read.
+# Extraction writes the corner's SPEF once for the database, for the other modes to read.
 read_sdc $::env(PROJECT)/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 set parasitics $::env(STAGE_PARASITICS)
 set spef $out_dir/pktbuf_$corner.spef
 if {$parasitics eq "extracted"} {
-  if {![file exists $spef]} {
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(CHECK_DB)]} {
     set extract_args [expr {[info exists ::env(EXTRACT_ARGS)] ? $::env(EXTRACT_ARGS) : ""}]
+    source $::env(PROJECT)/flow/corner_spef.tcl
+    use_lef_cut_resistance $platform/lef/sg13g2_tech.lef
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
     # Modes of one corner may run side by side, so each writes its own raw file.
     set raw $spef.[pid].raw
     write_spef $raw
-    source $::env(PROJECT)/flow/corner_spef.tcl
     write_corner_spef $raw $spef $corner
     file delete $raw
   }
