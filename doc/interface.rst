@@ -240,7 +240,7 @@ code        instruction    data register
 Memory test
 ~~~~~~~~~~~
 
-Setting MBIST_RUN starts March C- (10 operations a word: w0 up; r0, w1 up; r1, w0 up; r0, w1 down; r1, w0 down; r0 up) on all 13 memories at once at the clk rate, port A of each two-port memory first and then port B. Writing 1 while MBIST_RUN is set starts no new march. Note that a read of MBIST_RUN passes Update-DR and writes the shifted-in bit back as the request, so it must shift in the value it is to keep. A full test takes about 10,300 clk cycles. The first half, port A's pass, accesses all 13 memories in every cycle, and the second marches port B of the two two-port memories alone. When it ends, done is set and stays until MBIST_RUN is cleared or rst_n resets the engine. While rst_n is low, MBIST_STATUS reads 0. The fail bits are sticky and are cleared when a test starts. Bit order: 0 to 7 the buffer banks 0 to 7, 8 and 9 the address table ways 0 and 1, 10 the cell links, 11 the queue entries, 12 the descriptors. Clearing MBIST_RUN, or a TAP reset, aborts the test and leaves done at 0. Over JTAG, busy is never captured clear before done is captured set, so the read in which busy is first seen clear after a full test also shows done and the fail bits. The switch accepts no frame while the test runs, and must be reset by rst_n after it before traffic. A frame being sent when the test takes the memories is ended early with an inverted FCS, so that it is received as errored, and no port starts a frame from then until rst_n. A frame already being received when the test takes the memories is never sent, and which receive counter it reaches, if any, is not specified.
+Setting MBIST_RUN starts March C- (10 operations a word: w0 up; r0, w1 up; r1, w0 up; r0, w1 down; r1, w0 down; r0 up) on all 13 memories at once at the clk rate, port A of each two-port memory first and then port B. Writing 1 while MBIST_RUN is set starts no new march. Note that a read of MBIST_RUN passes Update-DR and writes the shifted-in bit back as the request, so it must shift in the value it is to keep. A full test takes about 10,300 clk cycles. The first half, port A's pass, accesses all 13 memories in every cycle, and the second marches port B of the two two-port memories alone. When it ends, done is set and stays until MBIST_RUN is cleared or rst_n resets the engine. While rst_n is low, MBIST_STATUS reads 0. The fail bits are sticky and are cleared when a test starts. Bit order: 0 to 7 the buffer banks 0 to 7, 8 and 9 the address table ways 0 and 1, 10 the cell links, 11 the queue entries, 12 the descriptors. Clearing MBIST_RUN, or a TAP reset, aborts the test and leaves done at 0. Over JTAG, Capture-DR loads the status as it was sampled two rising tck edges earlier, whatever pause in tck came before. Busy is never captured clear before done is captured set, so the read in which busy is first seen clear after a full test also shows done and the fail bits. No read, over JTAG or SPI, shows busy and done both set. The switch accepts no frame while the test runs, and must be reset by rst_n after it before traffic. A frame being sent when the test takes the memories is ended early with an inverted FCS, so that it is received as errored, and no port starts a frame from then until rst_n. A frame already being received when the test takes the memories is never sent, and which receive counter it reaches, if any, is not specified.
 
 Scan
 ~~~~

@@ -3,7 +3,7 @@ pktbuf specification
 
 pktbuf is an eight-port Fast Ethernet switch for industrial networks, built in IHP SG13G2. Eight RMII MACs at 100 Mb/s share one 50 MHz reference clock and feed a buffer of 512 cells of 64 bytes. A queue manager links each stored frame into per-port, per-class queues, and each port's scheduler picks the next frame by strict priority over weighted round robin. The core runs at 117.5 MHz. An SPI slave configures the chip, an MDIO master reaches the PHYs, and a JTAG TAP runs scan and a memory BIST over all 13 SRAMs. What is seen at the pins and in the registers is specified in `Interface`. This document is the plan behind it.
 
-The chip is laid out flat, pad ring included, as one level named ``pktbuf``. At about 43,000 cells (43,148 at synthesis, the figure that sign-off records) a hierarchy would add budgets, abstracts and a split of the IR limit without saving run time.
+The chip is laid out flat, pad ring included, as one level named ``pktbuf``. At about 44,000 cells a hierarchy would add budgets, abstracts and a split of the IR limit without saving run time.
 
 Data flow
 ---------
@@ -24,7 +24,7 @@ A frame is stored from its DA through its FCS. The stored FCS is not sent. ``tx_
 Units
 -----
 
-The planned size is the measured one: 43,865 standard cells in the core when the chip is synthesized flat at ``NUM_CLASSES`` = 2, and 43,936 with the 71 signal pad cells, which is the figure that sign-off records. The first plan gave about 33,000. The measured column counts each unit synthesized alone with the chip's libraries, barred cells and register policy, with pads and SRAM macros left out (run record `Planned size by unit`).
+The planned size is the measured one: 43,807 standard cells in the core when the chip is synthesized flat at ``NUM_CLASSES`` = 2, and 43,878 with the 71 signal pad cells, which is the figure that sign-off records. The first plan gave about 33,000. The measured column counts each unit synthesized alone with the chip's libraries, barred cells and register policy, with pads and SRAM macros left out (run record `Planned size by unit`).
 
 =========================================== ============ ================================================================ ======= ========
 unit                                        clock        function                                                         planned measured
@@ -35,23 +35,23 @@ unit                                        clock        function               
 ``fdb``                                     clk          two-way hashed table, lookup, learning, aging                    3,500   3,000
 ``queue_mgr``                               clk          free-cell list, chains, entries, descriptors, queues, admission  4,500   5,342
 ``egress_sched`` x8, ``tx_fetch``           clk          strict priority over WRR, chain walk, copy release               3,000   2,478
-``csr``, ``spi_slave``, ``mdio_master``     clk          register file, counters, SPI, MDIO                               4,000   5,744
-``jtag_tap``, ``mbist_ctrl``, SRAM wrappers TCK, clk     TAP, test control, march engine, collars and comparators,        1,500   2,140
+``csr``, ``spi_slave``, ``mdio_master``     clk          register file, counters, SPI, MDIO                               4,000   5,730
+``jtag_tap``, ``mbist_ctrl``, SRAM wrappers TCK, clk     TAP, test control, march engine, collars and comparators,        1,500   2,134
                                                          SRAM output registers
 core level                                  REF_CLK, clk reset synchronizers, REF_CLK mux, scan enable gate, scan muxes   none    33
-sum of the units                                                                                                          33,000  41,745
-chip, synthesized flat                                                                                                            43,865
+sum of the units                                                                                                          33,000  41,725
+chip, synthesized flat                                                                                                            43,807
 =========================================== ============ ================================================================ ======= ========
 
-The flat chip holds 2,120 cells (4.8%) more than the sum of its units. Every unit keeps exactly the registers it has alone, 10,727 in all, so the difference is combinational: the flat synthesis builds more of the logic from two-input gates and stronger cells. We therefore take the measured column as each unit's share and the flat count as the chip's size.
+The flat chip holds 2,082 cells (4.8%) more than the sum of its units. Every unit keeps exactly the registers it has alone, 10,726 in all, so the difference is combinational: the flat synthesis builds more of the logic from two-input gates and stronger cells. We therefore take the measured column as each unit's share and the flat count as the chip's size.
 
 The estimate was low in these units:
 
 * The MACs take 1,920 cells each against about 1,375 planned. Of their 547 flops, 300 are in the two word crossings, one a direction, which hold a word of 64 data bits with its count and flags on both sides.
 * The parser was planned as header extraction alone. It also holds each port's source address until the frame ends good (384 flops), a queue of frame ends with their lookup results and classes (344 flops) and the pending lookups (96 flops).
-* The register file holds 48 counters of 16 bits, four per port and one drop counter per queue, in 768 flops, with their read path. ``csr`` alone takes 5,008 cells, more than the plan gave the register file, SPI and MDIO together.
+* The register file holds 48 counters of 16 bits, four per port and one drop counter per queue, in 768 flops, with their read path. ``csr`` alone takes 4,994 cells, more than the plan gave the register file, SPI and MDIO together.
 * The queue manager is over its plan (5,342 against 4,500). Its heads and tails of 16 queues take 288 flops, the two 8-deep prefetches 144, the per-port entry counts 72 and the cells that each port may still take 56, with the adders and compares of that limit.
-* The test row is over because the 13 SRAM wrappers take 1,693 cells, mostly their registered outputs (1,036 flops). The TAP and the BIST controller take 447 cells, under the plan.
+* The test row is over because the 13 SRAM wrappers take 1,693 cells, mostly their registered outputs (1,036 flops). The TAP and the BIST controller take 441 cells, under the plan.
 
 The wheel (2,815), the address table (3,000) and the schedulers with the fetch (2,478) came in under the plan. The eight banks share one address and one data bus, so the wheel drives them from one set of registers, and a scheduler with two classes takes 85 cells.
 
@@ -223,7 +223,7 @@ Test
 
 Scan flops (sg13g2_sdfrbpq_1) replace the plain ones after the floorplan, and eight chains are stitched by location after global placement, balanced within 5% in length. A chain that passes between the REF_CLK tree and the core tree does so through a lockup latch (sg13g2_dllrq_1). The chip has no clock gate. No chain ends on a synchronizer's first stage.
 
-The TAP has IDCODE, BYPASS, SCAN (sets test mode), MBIST_RUN and MBIST_STATUS. There is no boundary-scan register. ``mbist_ctrl`` runs March C- (10N) on all 13 SRAMs at once through their BIST ports at core speed. Each memory has a registered collar stage for address and control near it and a pipelined comparator on its DOUT register, with a sticky fail bit. Port B of each two-port memory is marched after port A.
+The TAP has IDCODE, BYPASS, SCAN (sets test mode), MBIST_RUN and MBIST_STATUS. There is no boundary-scan register. ``mbist_ctrl`` runs March C- (10N) on all 13 SRAMs at once through their BIST ports at core speed. Each memory has a registered collar stage for address and control near it and a pipelined comparator on its DOUT register, with a sticky fail bit. Port B of each two-port memory is marched after port A. The TAP takes the engine's done and busy through a synchronizer each. The engine raises done two clk cycles before busy falls, longer than the 8 ns bound on every crossing, so a TCK edge that samples busy clear also samples done set. The TAP shows busy only while its synchronized done is clear, and holds no other state of the status, so a read after a pause in tck shows the status as it is.
 
 MBIST_RUN reaches the core through ``sync_cell``. Every BIST_EN is driven by a core-domain register in ``mbist_ctrl``, never by the TAP. The functional SRAM enables are held off from two cycles before any BIST_EN rises until two cycles after the last one falls, the switch accepts no frame meanwhile, and BIST_EN changes only with both MEN signals low in the cycle before and the cycle after. This holds at entry, at the switch from port A to port B, at exit, and at an abort by trst_n or a cleared MBIST_RUN. After BIST the switch must be reset by rst_n before traffic.
 
