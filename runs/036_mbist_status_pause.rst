@@ -1,7 +1,7 @@
 MBIST_STATUS after a pause in tck, and the layout of the mended RTL
 ===================================================================
 
-Release 1.0.1 (commit 44db17a) had one fault in the RTL, brought in by the mend of the MBIST_STATUS crossing in run 034. The TAP passed busy through its synchronizer and one more TCK flop, and captured that flop. A JTAG controller may hold tck low in Run-Test/Idle between operations, and that flop then still held busy as it was before the pause, while done had caught up. We wrote the tests first and saw them fail on release 1.0.1, mended the cause, froze the RTL again at commit 0f67cdf and laid the chip out anew. The new layout failed sign-off's electrical check, which led to two changes of the flow's extraction and ECO. The release run is run 037.
+Release 1.0.1 (commit 44db17a) had one fault in the RTL, brought in by the mend of the MBIST_STATUS crossing in run 034. The TAP passed busy through its synchronizer and one more TCK flop, and captured that flop. A JTAG controller may hold tck low in Run-Test/Idle between operations, and that flop then still held busy as it was before the pause, while done had caught up. The tests came first and failed on release 1.0.1; then the cause was mended, the RTL frozen again at commit 0f67cdf and the chip laid out anew. The new layout failed sign-off's electrical check, which led to two changes of the flow's extraction and ECO. The release run is run 037.
 
 Tests that fail on release 1.0.1
 --------------------------------
@@ -73,7 +73,7 @@ The ECO keeps its 0.35 ns setup margin, now as headroom. The skew is 0.589 ns ag
 Checks made before the release run
 ----------------------------------
 
-On the final layout, built from the inputs of commit 384841e in the main build folder: sign-off's ``--only`` runs of size, structure, equiv, crossings, electrical, slack, exceptions, constrained, clocks, sdc, power and ir passed, and so did ``make check-clocks``. The BIST power over the port-A pass is 157.00 mW, and at that power ``make ir-hot-spots`` finds no hot spot: VDD 7.00 mV at the worst pin with the ring at most 3.98 mV, VSS 8.01 mV with the ring at most 5.11 mV. ``make ci`` passed in a fresh clone of commit 97d2837, before the flow's changes. ``make record`` renewed ``runs/signoff.csv``: the bench's figures are unchanged, and the cells, slacks, wire length and excepted endpoints take the values of the new layout. DRC, LVS, gatesim, mutants and coverage on this layout, the broadcast workload and the other own checks were left to the release run.
+On the final layout, built from the inputs of commit 384841e in the main build folder: sign-off's ``--only`` runs of size, structure, equiv, crossings, electrical, slack, exceptions, constrained, clocks, sdc, power and ir passed, and so did ``make check-clocks``. The BIST power over the port-A pass is 157.00 mW, and at that power ``make ir-hot-spots`` finds no hot spot: VDD 7.00 mV at the worst pin with the ring at most 3.98 mV, VSS 8.01 mV with the ring at most 5.11 mV. ``make handoff`` rebuilt the hand-off views and ``make check-handoff`` read them back and passed; its RMII figures are in the integration notes (slow model: ref_clk to rmii_txd[0] 7.466 ns, setup of rmii_rxd[0] 0.185 ns). ``make ci`` passed in a fresh clone of commit 97d2837, before the flow's changes. ``make record`` renewed ``runs/signoff.csv``: the bench's figures are unchanged, and the cells, slacks, wire length and excepted endpoints take the values of the new layout. DRC, LVS, gatesim, mutants and coverage on this layout, the broadcast workload and the other own checks were left to the release run.
 
 Limits that stay
 ----------------
