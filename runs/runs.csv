@@ -38,4 +38,4 @@ run,design,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 035,pktbuf,make signoff at release candidate,0.312,0.000,0.057,0,0,1129609,"make signoff from a fresh clone of 44db17a with an empty build folder and the locked limits beside it; SIGNOFF PASS with 30 checks (lock 2 of 2; drc with all extra groups, 9804 s; lvs 29 of 29; record 30 of 30); broadcast workload 78.07 mW; all own checks pass; GDS digest 3b12cdefd357f14b as run 034; 2 h 54 min; a first run at 1772616 stopped on Slt.c.TM2 of the single pad plates"
 036,pktbuf,sign-off checks,0.404,0.000,0.039,0,,1128420,"mended RTL of the MBIST_STATUS fault of release 1.0.1; the new bench, crossing and unit tests fail on 1.0.1 and pass; first build failed electrical (test mode net 2.695 ns slew) until the ECO repaired constant nets and extraction took the LEF via resistance; power 157.00 mW; VDD 7.00 / VSS 8.01 mV, no hot spot; clock skew 0.589 ns; size, structure, equiv, crossings, electrical, slack, exceptions, constrained, clocks, sdc, power, ir pass"
 037,pktbuf,make signoff at release candidate,0.404,0.000,0.039,0,,1128420,"make signoff from a fresh clone of bd5060d with an empty build folder and the locked limits beside it; GDS digest af950e19eef4663a as run 036; 27 of 30 checks passed (lvs 29 of 29 in 3414 s; mutants 29 of 30 and 19 of 20; coverage 98.97% lines); stopped in DRC after 5.6 h with extra group 0 and latch-up still running after 5.1 h, so no verdict; broadcast 78.45 mW and every own check pass on a copy of its build"
-038,pktbuf,make signoff at release candidate,0.404,0.000,0.039,0,,1128420,"second make signoff from a fresh clone of bd5060d with an empty build folder, alone on the machine; GDS digest af950e19eef4663a as runs 036 and 037; 27 of 30 checks passed (lvs 29 of 29 in 4012 s; density deck 7265 s); DRC latch-up group 5.6 h with no marker; at 11:30 UTC extra group 0 had run 6.2 h with no verdict yet"
+038,pktbuf,make signoff at release candidate,0.404,0.000,0.039,0,,1128420,"second make signoff from a fresh clone of bd5060d with an empty build folder, alone on the machine; GDS digest af950e19eef4663a as runs 036 and 037; 27 of 30 checks passed (lvs 29 of 29 in 4012 s; density deck 7265 s); DRC latch-up group 5.6 h with no marker; at 12:18 UTC extra group 0 had run 7.0 h with no verdict yet"
